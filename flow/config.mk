@@ -40,6 +40,11 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 # 1066.7 ps less 32 ps of uncertainty and the 5% derate
 export ABC_CLOCK_PERIOD_IN_PS = 983
+# Modules above 3,000 gate equivalents are mapped one at a time, then
+# flattened by the project's script (flow/synth.tcl).
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 3000
+export SYNTH_SCRIPT            = $(RCS_FLOW_DIR)/synth.tcl
 
 # FLOORPLAN
 # The outline hook turns the utilization into a 3:2 core on the 2.16 um grid.

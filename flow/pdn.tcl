@@ -27,10 +27,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # MACRO GRID
 # The macros carry VDD and VSS as M4 rails across their whole width. M5 straps
 # cross them and climb to the M8 mesh, which runs over the macros unchanged.
+# The register files' tops stop 0.348 um short of the core's north edge, since
+# their height is off the 2.16 um placement grid. A halo of 1.08 um on every
+# side takes that sliver into the macro grid, where a row halo of 0.54 um left
+# it as a VSS channel that pdngen cannot repair (PDN-0179).
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram_256x128 fakeregfile_128x64} -orient {R0 MY} \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
-    $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}

@@ -19,11 +19,11 @@ STAGES = [
      ["flow/place*", "flow/stitch*"]),
     ("cts", ["do-cts"], "4_cts.odb",
      ["flow/cts*", "flow/clock*"]),
-    ("grt", ["do-grt"], "5_1_grt.odb",
+    ("grt", ["do-5_1_grt"], "5_1_grt.odb",
      ["flow/route*", "flow/grt*"]),
-    ("route", ["do-route"], "5_route.odb",
+    ("route", ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "5_route.odb",
      ["flow/drt*"]),
-    ("finish", ["do-finish"], "6_final.odb",
+    ("finish", ["do-finish", "do-gds"], "6_final.gds",
      ["flow/finish*", "flow/final*"]),
 ]
 

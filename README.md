@@ -12,8 +12,8 @@ ASAP7 with eight memory macros (four 256x128 account banks and four
 ![Placed layout](runs/placed.png)
 
 The design is **not signed off**. The full-size RTL passes its testbench and
-is placed on the designed floorplan, but setup after placement misses by
-309 ps, and the clock trees, routing and the whole sign-off run are still to
+is placed on the designed floorplan, where every path between registers meets
+setup at SS. The clock trees, routing and the whole sign-off run are still to
 come. Only a `signoff` run that ends in SIGNOFF PASS signs the block off.
 
 ## Targets and results
@@ -25,23 +25,24 @@ come. Only a `signoff` run that ends in SIGNOFF PASS signs the block off.
 | bench runs | all pass | 11 of 11 | `make bench`, 11d3d19 |
 | mutants, overall and control logic | 85% and 70% | 83% (25 of 30) and 85% (17 of 20), overall open | `make function`, 11d3d19 |
 | protocol models | no error | no error in 5,859,260 (messages) and 7,645,218 (pipeline) states | `make model`, 11d3d19 |
-| setup at SS after placement | about -53 ps or better | -308.8 ps, TNS -98.0 ns | place-3, reproduced at c7400e5 |
-| hold at FF after placement (not yet repaired) | met | -9.7 ps | place-3 |
-| placed cells at `N_LANES` = 4 | about 50,000 (estimate) | 60,439, plus 4,508 taps | place-3 |
-| outline | 3:2 at 54% starting utilization | core 200.88 x 133.92 um at 54.8% | place-3 |
-| SLVT share of cells | 32% or less | 0% (LVT and RVT only) | place-3 |
+| setup at SS after placement, between registers | about -53 ps or better | +4.2 ps | place-4 |
+| setup at SS after placement, egress outputs | judged after the clock tree | -145.4 ps with an ideal `tx_clk` (TNS -8.9 ns) | place-4 |
+| hold at FF after placement (not yet repaired) | met | -11.3 ps | place-4 |
+| placed cells at `N_LANES` = 4 | about 50,000 (estimate) | 60,543, plus 4,556 taps | place-4 |
+| outline | 3:2 at 54% starting utilization | core 204.12 x 136.08 um at 54.1% | place-4 |
+| SLVT share of cells | 32% or less | 0% (LVT and RVT only) | place-4 |
 | rx clock insertion, skew and data spread | 150 ps, 20 ps, 60 ps | not measured yet (needs the clock tree) | |
 | egress pin skew to tx_clk, SS and FF | 40 ps | not measured yet (needs the clock tree) | |
 | core_clk insertion and skew | 350 ps, 80 ps | not measured yet | |
 | static IR drop per rail | 3% or less | not measured yet | |
 
-A scratch run with hierarchical synthesis brought the worst core path to
--44.1 ps at placement (run hier-1, `runs/synth_hierarchy.rst`); the flow does
-not use it yet.
+Synthesis maps the large modules one at a time and then flattens them
+(`runs/synth_hierarchy.rst`); flat mapping had left setup at -308.8 ps
+(place-3).
 
 Timing figures that involve the SRAM macros rest on their typical-only views
-with a 10% derate and are estimates. The worst placed paths are the window's
-one-cycle commit compare and the lanes' notional and exposure sums; the run
+with a 10% derate and are estimates. The worst placed paths between registers
+are the window's commit compare and the merge's order register; the run
 records in `runs/` give them.
 
 Open items stand in `signoff/pending`, one row each with its figure.
