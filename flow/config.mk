@@ -70,3 +70,6 @@ export POST_DETAIL_PLACE_TCL = $(RCS_FLOW_DIR)/place_report.tcl
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(RCS_FLOW_DIR)/final_report.tcl
