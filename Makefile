@@ -4,7 +4,7 @@ CORES ?= 8
 RESULTS := build/flow/results/asap7/rcs/base
 MODELS := $(wildcard model/*.m)
 
-.PHONY: help model check-cases bench function place early check-floorplan ci gds signoff clean
+.PHONY: help model check-cases bench function place early check-floorplan ci gds xprop scan clocks checks signoff clean
 
 help:
 	@echo "make model            Murphi models (outside CI)"
@@ -12,7 +12,8 @@ help:
 	@echo "make place            flow through placement"
 	@echo "make ci               what CI runs"
 	@echo "make gds              flow to GDS"
-	@echo "make signoff          everything from a clean checkout, then signoff"
+	@echo "make checks           the project's own checks on the final design"
+	@echo "make signoff          everything from a clean checkout, then signoff and the own checks"
 
 # PROTOCOL MODELS
 model: $(MODELS:model/%.m=build/model/%.done)
@@ -48,12 +49,26 @@ check-floorplan: place
 gds:
 	$(PYTHON) scripts/flow_stage.py finish --cores $(CORES)
 
+# OWN CHECKS
+xprop:
+	$(PYTHON) scripts/check_xprop.py
+
+scan: gds
+	$(PYTHON) scripts/check_scan.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt
+
+clocks: gds
+	$(PYTHON) scripts/check_clocks.py $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --out build/clock_tables/tables.rst
+
+checks: xprop scan clocks
+
 # CI
 ci: check-cases function early check-floorplan
 
 # SIGN-OFF
+# The own checks run even when sign-off is open, and a miss in either fails.
 signoff: gds
-	signoff run signoff/rcs.toml --out build/signoff/rcs
+	signoff run signoff/rcs.toml --out build/signoff/rcs; verdict=$$?; \
+	$(MAKE) -k checks && exit $$verdict
 
 clean:
 	rm -rf build/flow build/signoff build/model

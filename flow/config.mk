@@ -65,6 +65,9 @@ export MIN_CLK_ROUTING_LAYER = M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Chains are stitched once global placement has placed the flops, which
+# halves their wire against stitching on the rough placement of the first pass.
+export POST_GLOBAL_PLACE_TCL = $(RCS_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(RCS_FLOW_DIR)/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(RCS_FLOW_DIR)/place_report.tcl
 

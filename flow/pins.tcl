@@ -47,11 +47,13 @@ proc place_group { pins edge centre } {
     if { [get_ports -quiet $pin] eq "" } {
       error "no port $pin"
     }
+    # place_pin centres the shape on the location, so it stands half a pin
+    # length inside the edge.
     switch $edge {
-      west { place_pin -pin_name $pin -layer M4 -location [list $die_x0 $position] -pin_size {0.24 0.024} }
-      east { place_pin -pin_name $pin -layer M4 -location [list $die_x1 $position] -pin_size {0.24 0.024} }
-      south { place_pin -pin_name $pin -layer M5 -location [list $position $die_y0] -pin_size {0.024 0.24} }
-      north { place_pin -pin_name $pin -layer M5 -location [list $position $die_y1] -pin_size {0.024 0.24} }
+      west { place_pin -pin_name $pin -layer M4 -location [list [expr {$die_x0 + 0.12}] $position] -pin_size {0.24 0.024} }
+      east { place_pin -pin_name $pin -layer M4 -location [list [expr {$die_x1 - 0.12}] $position] -pin_size {0.24 0.024} }
+      south { place_pin -pin_name $pin -layer M5 -location [list $position [expr {$die_y0 + 0.12}]] -pin_size {0.024 0.24} }
+      north { place_pin -pin_name $pin -layer M5 -location [list $position [expr {$die_y1 - 0.12}]] -pin_size {0.024 0.24} }
     }
     set position [expr {$position + $step}]
   }

@@ -60,3 +60,44 @@ tree is refused unless ``--pre-cts`` is given.
      - fail: ``34 capture flops found for rxb, expected the 35 ...``
    * - scratch tree with lane A's ``capture_data[15]`` moved to x = 150 um
      - fail: rxa skew 57.7 ps at SS and 49.7 ps at FF, data spread 124.3 ps and 77.5 ps
+
+Scan chains
+-----------
+
+``flow/scan_stitch.tcl`` stitches the eleven chains after global placement,
+and ``scripts/check_floorplan.py`` traces them in the placed database from
+each ``scan_in`` through SI and QN to its ``scan_out``. In run place-5 the
+chains hold 1,142 flops each (1,141 in chain 7) on ``core_clk``, 139 on each
+rx clock and 212 on ``hclk``, and no chain ends on a synchronizer's first
+stage. On a database with chains broken on purpose, the floorplan check
+failed on each fault::
+
+    FAIL chain 0 (core_clk) holds u_ingress_a.dropped_gray\[6\]$_SDFFE_PN0P_ on rxa_clk
+    FAIL chain 9 ends on the synchronizer first stage u_ingress_b.u_core_run_sync.meta$_DFF_P_
+    FAIL core_clk chains range from 742 to 1142 flops
+    FAIL 395 more of the kind 'unchained flop'
+
+``scripts/check_scan.py`` shifts a random pattern of 2,300 cycles through every
+chain of a netlist in Verilator, with cell models read from the Liberty files
+and all clocks at 10 ns, and expects each ``scan_out`` to give the input after
+exactly the chain's length, inverted once for each flop. It passed on
+stitched netlists after placement and after a clock tree without repair (168
+to 190 s). It has not run on a routed netlist yet. It failed on bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - the SI nets of two flops of chain 3 swapped
+     - ``560 of 1159 bits wrong, first at edge 1144, the output follows the input after 742 edges``
+   * - the SI of one flop of chain 5 cut
+     - ``563 of 1159 bits wrong ... the output follows no delay``
+   * - no netlist
+     - ``FAIL no file``
+   * - a 30 s time limit
+     - ``FAIL verilator timed out after 28 s``
+
+The simulation has two states and no delays, so it checks the connections
+and polarity of the chains and leaves shift timing to the shift mode's static
+timing.

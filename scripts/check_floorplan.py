@@ -24,6 +24,10 @@ BANK_ORIENTATIONS = ["MY", "R0", "MY", "R0"]
 SITE = 0.054
 ROW = 0.27
 M4_PITCH = 0.048
+SCAN_CLOCKS = ["core_clk"] * 8 + ["rxa_clk", "rxb_clk", "hclk"]
+CHAIN_SPREAD = 4            # flops between the longest and shortest core_clk chain
+FIRST_STAGE = re.compile(r"(^|[./])u_[A-Za-z0-9_]*sync[./](meta([^A-Za-z0-9_]|$)|stage\[0\])")
+REPEATER = re.compile(r"^(BUF|HB[0-9]|INV|CKINV)")
 
 failures = {}
 
@@ -78,6 +82,47 @@ def overlap(first, second, axis):
 def check_spacing(name, distance, flush):
     if flush <= distance < MINIMUM_GAP - 1e-6:
         fail("%s: %.2f um, neither flush nor %.0f um" % (name, distance, MINIMUM_GAP))
+
+
+def scan_loads(net):
+    # Scan inputs and scan outputs that a net reaches through buffers and inverters.
+    flops, ports, pending, seen = [], [], [net], set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        ports += [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
+                flops.append(inst)
+            elif REPEATER.match(master):
+                pending += [term.getNet() for term in inst.getITerms() if term.isOutputSignal()]
+    return flops, ports
+
+
+def clock_port(inst):
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        driver = drivers[0].getInst()
+        master = driver.getMaster().getName()
+        if master.startswith("ICG") and drivers[0].getMTerm().getName() == "GCLK":
+            net = driver.findITerm("CLK").getNet()
+        elif REPEATER.match(master):
+            net = driver.findITerm("A").getNet()
+        else:
+            return None
+    return None
 
 
 def main():
@@ -224,6 +269,56 @@ def main():
     print("%d scan flops" % scan_flops)
     if scan_flops == 0:
         fail("no scan flops")
+
+    # SCAN CHAINS
+    # Each chain is traced from scan_in through SI and QN, across any buffers
+    # that placement added, and must end on its own scan_out.
+    chained = set()
+    lengths = []
+    for chain, clock in enumerate(SCAN_CLOCKS):
+        start = block.findBTerm("scan_in[%d]" % chain)
+        if start is None or start.getNet() is None or block.findBTerm("scan_out[%d]" % chain) is None:
+            fail("chain %d has no scan_in or scan_out port" % chain)
+            continue
+        net = start.getNet()
+        flops = []
+        while True:
+            loads, ports = scan_loads(net)
+            if ports and not loads:
+                if ports != ["scan_out[%d]" % chain]:
+                    fail("chain %d ends on %s" % (chain, " ".join(ports)))
+                break
+            if not loads:
+                fail("chain %d stops after %d flops" % (chain, len(flops)))
+                break
+            if len(loads) + len(ports) > 1:
+                fail("chain %d forks after %d flops into %s" % (chain, len(flops), " ".join(
+                    ports + [flop.getName() for flop in loads])))
+                break
+            flop = loads[0]
+            if flop.getName() in chained:
+                fail("chain %d meets %s a second time" % (chain, flop.getName()))
+                break
+            chained.add(flop.getName())
+            flops.append(flop)
+            net = flop.findITerm("QN").getNet()
+        lengths.append(len(flops))
+        if not flops:
+            fail("chain %d holds no flops" % chain)
+            continue
+        for flop in flops:
+            source = clock_port(flop)
+            if source != clock:
+                fail("chain %d (%s) holds %s on %s" % (chain, clock, flop.getName(), source), "chain clock")
+        if FIRST_STAGE.search(flops[-1].getName().replace("\\", "")):
+            fail("chain %d ends on the synchronizer first stage %s" % (chain, flops[-1].getName()))
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("SDFH") and inst.getName() not in chained:
+            fail("%s is in no scan chain" % inst.getName(), "unchained flop")
+    print("scan chains of %s flops" % " ".join(str(length) for length in lengths))
+    core_lengths = lengths[:SCAN_CLOCKS.count("core_clk")]
+    if len(lengths) == len(SCAN_CLOCKS) and max(core_lengths) - min(core_lengths) > CHAIN_SPREAD:
+        fail("core_clk chains range from %d to %d flops" % (min(core_lengths), max(core_lengths)))
 
     # PINS
     middle_x = (die[0] + die[2]) / 2

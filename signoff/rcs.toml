@@ -32,6 +32,15 @@ modes = ["shift"]
 input_ns = [3.0, 3.0]
 output_ns = [3.0, 3.0]
 
+# SCAN PORTS IN THE FUNCTIONAL MODE
+# scan_en is held at 0, so the chains are idle, but the flow constraints still
+# give the scan pins 30% of their chain's clock so that the flow times them.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [30, 30]
+output_pct = [30, 30]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
