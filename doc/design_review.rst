@@ -74,7 +74,10 @@ specification (Protocol models).
      - The synchronized reset forces every clock-gate enable on.
      - Four-state Icarus run from a random state with every gate closed.
        ``reset_alone``.
-     - ``reset_alone`` passed; the four-state run is not written yet
+     - pass: ``reset_alone`` passed; the four-state run (``make xprop``) passed
+       and failed on a ROB group clock gate that reset does not force on (run
+       record own_checks). It starts from X, which is stricter than a random
+       start.
    * - DR-06
      - The minimum reset length covered one synchronizer, but clearing a
        handshake takes a round trip. A short core reset let the core act on a

@@ -74,5 +74,30 @@ export POST_DETAIL_PLACE_TCL = $(RCS_FLOW_DIR)/place_report.tcl
 # REPORTS
 export SKIP_REPORT_METRICS = 1
 
+# CLOCK TREE
+# flow/cts.tcl builds the core_clk trunk, splits the clock gates, groups the
+# free-running flops and the egress and capture columns under leaves of their
+# own, and leaves the rest to the tree builder. flow/cts_post.tcl hangs the
+# macros and tx_clk on the tree, reads the SDC again and repairs.
+export PRE_CTS_TCL            = $(RCS_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(RCS_FLOW_DIR)/cts_post.tcl
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# Port budgets follow the tree, so repair runs in POST_CTS_TCL after the SDC
+# is read again. SDC_FILE is unset in the stage's own session.
+export SKIP_CTS_REPAIR_TIMING = 1
+export RCS_FLOW_SDC           = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 15
+
+# GLOBAL ROUTE
+# About 50 gcells over the banks stay one track over, each where a macro
+# strap's via stack meets an M8 strap and M2 and M4 are blocked by the macro.
+# Detailed routing passes them on M5 and M7, so global routing keeps going.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# With both corners loaded, the forwarded tx_clk mixes their latencies and the
+# egress outputs read 190 ps short, which repair would chase. The repair after
+# the tree times them one corner at a time instead, so global route repairs
+# nothing.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(RCS_FLOW_DIR)/final_report.tcl

@@ -34,6 +34,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram_256x128 fakeregfile_128x64} -orient {R0 MY} \
   -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+# Each strap climbs to the M8 mesh through a via stack whose M6 pad cuts every
+# horizontal track of its gcell, and over a macro M6 is the only horizontal
+# layer left. A pitch of 10.8 um (two pairs a bank, one a register file)
+# halved the overflowing gcells at global route against 2.16 um.
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
