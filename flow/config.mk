@@ -98,6 +98,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # the tree times them one corner at a time instead, so global route repairs
 # nothing.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(RCS_FLOW_DIR)/grt.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(RCS_FLOW_DIR)/final_report.tcl
