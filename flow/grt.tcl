@@ -1,7 +1,14 @@
+# LAYER ADJUSTMENTS
+# M6 is the only horizontal layer over the banks, and a few gcells there, where
+# the macro straps' via stacks meet the M8 straps, stayed one track over at the
+# platform's 0.25 derating. M6 and M7 are used at 22% and 10% over the block,
+# so they keep less in reserve.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+
 # INCREMENTAL GLOBAL ROUTES
-# The stage's incremental routes end without -allow_congestion, so the few
-# gcells over the banks that the main route leaves one track over would stop
-# the stage after the main route has passed them.
+# The stage's incremental routes end without -allow_congestion, so an overflow
+# that the main route leaves would stop the stage after the main route.
 if { [info commands ::rcs_global_route] eq "" } {
   rename ::global_route ::rcs_global_route
   proc ::global_route { args } {

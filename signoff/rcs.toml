@@ -14,6 +14,18 @@ name = "fakeram_256x128"
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]
 
+# POWER
+# Each rail is fed at planned bumps on a 50 um pitch in both directions, on
+# the M9 strap nearest each grid point (rows at y = 20, 70 and 120 um; the
+# VSS columns sit beside the VDD ones). The chip's bump map replaces them.
+[power]
+sources.VDD = [["M9", 28.36, 20.0], ["M9", 71.56, 20.0], ["M9", 125.56, 20.0], ["M9", 179.56, 20.0],
+               ["M9", 28.36, 70.0], ["M9", 71.56, 70.0], ["M9", 125.56, 70.0], ["M9", 179.56, 70.0],
+               ["M9", 28.36, 120.0], ["M9", 71.56, 120.0], ["M9", 125.56, 120.0], ["M9", 179.56, 120.0]]
+sources.VSS = [["M9", 25.76, 20.0], ["M9", 79.76, 20.0], ["M9", 122.96, 20.0], ["M9", 176.96, 20.0],
+               ["M9", 25.76, 70.0], ["M9", 79.76, 70.0], ["M9", 122.96, 70.0], ["M9", 176.96, 70.0],
+               ["M9", 25.76, 120.0], ["M9", 79.76, 120.0], ["M9", 122.96, 120.0], ["M9", 176.96, 120.0]]
+
 # MODES
 [[mode]]
 name = "func"
