@@ -177,8 +177,9 @@ Check lane (``rcs_lane``)
 -------------------------
 
 A lane takes one order on ``start`` when ``idle`` and returns its result
-6 cycles later when its read is granted at once, and ``idle`` rises in the
-cycle after ``res_valid``. Its read asks ``rd_req`` with ``rd_account`` and
+6 cycles later when its read is granted at once. ``idle`` rises one cycle
+before ``res_valid``, so that dispatch can start the lane's next order in the
+cycle of the result and the lane turns over in 6 cycles. Its read asks ``rd_req`` with ``rd_account`` and
 ``rd_age`` (``start_age``); ``rd_gnt`` comes in the same cycle and
 ``rd_data`` is valid in the next. The lane holds the request until granted.
 In parallel it forms the 40-bit notional in registered stages.

@@ -2178,6 +2178,7 @@ module rcs_tb;
     end
     replay_top();
     replay_burst();
+    stored_replay();
     end_run(8);
   endtask
 
@@ -2228,6 +2229,106 @@ module rcs_tb;
         table_read(FIRST_ACCOUNT + index, data, response);
         if (response.error || response.aborted) fail($sformatf("read-back of account %0d failed", FIRST_ACCOUNT + index));
       end
+    end
+  endtask
+
+  // Queues an order with a timestamp of its own rather than the one at its first beat.
+  function automatic void push_timed(int lane, logic [127:0] bits, logic [31:0] timestamp);
+    bits[31:0] = timestamp;
+    push_order(lane, bits, 0, 0);
+    beat_queue[lane][beat_queue[lane].size() - 4].stamp = 1'b0;
+  endfunction
+
+  // Replays from stored lane results. A stalled reject report fills the
+  // reorder buffer with rejects, and pulses of rej_ready then let one burst
+  // of nine orders at a time into idle check lanes. The first six are writers
+  // in bank 0. The write-backs of the first four hold off the read of the
+  // sixth, so the replay orders behind it, in bank 1, finish first and commit
+  // later from the results stored in their window entries. They are credit
+  // rejects by one unit on an exposure with bit 26 set. Bursts start nine
+  // sequence numbers apart, and the two rounds start one apart, so the stored
+  // results fall on nearly every window entry. Both lanes carry the bursts
+  // with shared timestamps, so that the merge takes them in the order sent.
+  task automatic stored_replay();
+    ahb_response_t response;
+    logic [127:0]  data;
+    logic [39:0]   limit;
+    logic [31:0]   timestamp;
+    int            first;
+    int            filler;
+    int            pending;
+    int            wanted;
+    int            aligned;
+    int            account;
+    localparam int BLOCKED = 1020;
+    localparam int WRITER = 700;
+    localparam int REPLAY = 701;
+    localparam int BURST = 9;
+    localparam int BURSTS = 8;
+    note("replays from stored lane results");
+    table_write(BLOCKED, make_record(40'd0, 40'hFF_FFFF_FFFF, 16'hFFFF, 24'hFF_FFFF, 8'h00), 5'h1F, response);
+    for (int index = 0; index < 4; index++) begin
+      table_write(WRITER + 4 * index, make_record(40'h400_0000 + 40'(rnd(0) % 4096), 40'hFF_FFFF_FFFF, 16'hFFFF,
+                                                  24'hFF_FFFF, 8'h01), 5'h1F, response);
+    end
+    for (int round = 0; round < 2; round++) begin
+      wait_quiet(40);
+      limit = 40'h40_0400_0000 + 40'(rnd(0) % 4096);
+      table_write(REPLAY, make_record(limit + 40'd1, limit, 16'hFFFF, 24'hFF_FFFF, 8'h01), 5'h1F, response);
+
+      // Rejects that fill the reorder buffer, as many as put the first burst on window entry 0 or 1
+      reg_read(REG_SEQ, response);
+      filler = 150 + ((round - int'(response.rdata) - 150) & 15);
+      first = response.rdata + filler;
+      sink_mode = SINK_STALLED;
+      for (int index = 0; index < filler; index++) push_order(index % 2, new_order(index % 2, BLOCKED, 16'd1, 24'd1), 0, 0);
+      wait_lanes_idle();
+
+      // The bursts, two orders of one timestamp at a time, lane A first on the tie
+      timestamp = current_ts() + 32'd8;
+      for (int index = 0; index < (BURSTS + 2) * BURST; index++) begin
+        if (index % BURST < 6) begin
+          account = WRITER + 4 * (rnd(0) % 4);
+          push_timed(index % 2, new_order(index % 2, account, 16'(urange(0, 1, 10)), 24'(urange(0, 1, 1000))), timestamp);
+        end else begin
+          push_timed(index % 2, new_order(index % 2, REPLAY, 16'(urange(0, 1, 100)), 24'(urange(0, 1, 1000))), timestamp);
+        end
+        if (index % 2 == 1) timestamp += 32'd32;
+      end
+      wait_lanes_idle();
+      repeat (60) @(posedge core_clk);
+
+      // A pulse of rej_ready frees reorder buffer entries and lets as many
+      // orders through, give or take one. SEQ shows where a pulse stopped,
+      // and a burst that would not start on its first order is let through
+      // with the rest of the one before it.
+      aligned = 0;
+      for (int step = 0; step < 3 * BURSTS && aligned < BURSTS; step++) begin
+        reg_read(REG_SEQ, response);
+        pending = response.rdata - 1;
+        if (pending + BURST > first + BURST * (BURSTS + 2)) break;
+        if (pending < first) begin
+          wanted = first - pending;
+        end else if ((pending - first) % BURST != 0) begin
+          wanted = 2 * BURST - (pending - first) % BURST;
+        end else begin
+          wanted = BURST;
+          aligned++;
+        end
+        @(posedge core_clk);
+        sink_mode = SINK_READY;
+        repeat (wanted) @(posedge core_clk);
+        sink_mode = SINK_STALLED;
+        repeat (40) @(posedge core_clk);
+      end
+      if (aligned < BURSTS / 2) fail($sformatf("only %0d of %0d bursts of stored replays started on their first order", aligned, BURSTS));
+      sink_mode = SINK_READY;
+      wait_quiet(100);
+      for (int index = 0; index < 4; index++) begin
+        table_read(WRITER + 4 * index, data, response);
+        if (response.error || response.aborted) fail($sformatf("read-back of account %0d failed", WRITER + 4 * index));
+      end
+      table_read(REPLAY, data, response);
     end
   endtask
 
@@ -2809,6 +2910,37 @@ module rcs_tb;
     end
   endtask
 
+  // An AHB reset whose pin falls within a cycle of a table write's address
+  // phase, given in hclk periods from that edge. The slave's own reset comes
+  // two clocks after the pin, so it may still take the write and raise its
+  // request, and the core then aborts the command it has begun. The write
+  // has a mask of 0, so whether it took effect does not matter.
+  task automatic abort_table_write(real offset);
+    string         outcome;
+    ahb_request_t  request;
+    ahb_response_t response;
+    real           edge_ns;
+    int            id;
+    table_setup(quiet_account, {rnd(0), rnd(0), rnd(0), rnd(0)}, 5'b00000, 1'b1);
+    while (ahb_queue.size() > 0 || address_valid || data_valid) @(posedge hclk);
+    edge_ns = first_hclk_edge_after($realtime + 2.0 * hclk_period_ns);
+    request = ahb_request(1'b1, REG_TBL_CMD, 32'd2);
+    fork post_on_edge(edge_ns, request, id); join_none
+    wait_until_ns(edge_ns + offset * hclk_period_ns);
+    reset_pulse(4'b1000, CORE_RESET_CYCLES, LANE_RESET_CYCLES, AHB_RESET_CYCLES);
+    repeat (3) @(posedge hclk);
+    while (!(ahb_responses.exists(id) && ahb_responses[id].done)) @(posedge hclk);
+    response = ahb_responses[id];
+    outcome = response.aborted ? "cut" : (response.error ? "ERROR" : "OKAY");
+    note($sformatf("AHB reset %0.1f hclk periods from a table write's address phase: %s", offset, outcome));
+    expect_read(REG_CTRL, 32'(ctrl_model), 32'h3, "CTRL after an AHB reset");
+    expect_read(REG_TBL_ACCOUNT, 32'd0, 32'h3FF, "TBL_ACCOUNT after an AHB reset");
+    expect_read(REG_TBL_MASK, 32'd0, 32'h1F, "TBL_MASK after an AHB reset");
+    shadow_account_valid = 1'b0;
+    shadow_mask_valid = 1'b0;
+    table_resolve(quiet_account);
+  endtask
+
   // A lane reset at its minimum length, starting the given number of edges into an order.
   task automatic cut_order(logic [3:0] which, int offset);
     int lane;
@@ -2848,6 +2980,12 @@ module rcs_tb;
         cut_transfer(kinds[index], offset, (offset + index) % 4);
         repeat (60) @(posedge core_clk);
       end
+    end
+
+    // AHB resets around a table write's address phase
+    for (int step = 0; step < 8; step++) begin
+      abort_table_write(-0.7 + 0.2 * real'(step));
+      repeat (60) @(posedge core_clk);
     end
     for (int offset = 0; offset < 5; offset++) begin
       cut_order(4'b0010, offset);
