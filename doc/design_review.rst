@@ -120,7 +120,10 @@ specification (Protocol models).
        near 60 ps with fast-threshold cells. The window is derived with OCV.
      - Sign-off port budgets at SS and FF, and the pin-skew table at both
        corners, first at placement.
-     - open: needs the clock tree; not measured yet
+     - open: after the project's tree (run route-1, tree stage, placement
+       estimates) every output is 1.5 to 18.8 ps ahead of ``tx_clk`` at SS and
+       FF (clock tables pass); the figures on extracted parasitics come from
+       the routed database
    * - DR-10
      - A central bank row left 19 um bands for the lanes and put the read-data
        pins up to 150 um from them.

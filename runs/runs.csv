@@ -7,3 +7,4 @@ place-3-repair,placement timing repair (not in the flow),4,60847,8939.7,54.8,-14
 hier-1,detailed placement,4,60684,8932.5,-,-145.3,-8903.4,-11.2,-,-,synth_hierarchy.rst
 place-4,detailed placement,4,60543,8932.3,54.1,-145.4,-8855.6,-11.3,-,-,synth_hierarchy.rst
 place-5,detailed placement,4,60490,8928.9,54.1,-155.6,-9326.5,-11.2,-,-,own_checks.rst
+place-6,detailed placement,4,60478,8927.9,54.1,-156.0,-9349.7,-10.6,-,-,route_first.rst
