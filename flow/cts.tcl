@@ -220,7 +220,7 @@ foreach driver [lsort -unique [lmap output $egress_outputs { lindex $output 0 }]
     set location [[$driver getInst] getLocation]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta_pins $side_loads] \
       -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
-      -buffer_name egress_side -net_name egress_side
+      -buffer_name egress_side -net_name egress_side_net
   }
 }
 
@@ -312,3 +312,7 @@ $::tx_clk_input disconnect
 foreach net $leaf_nets {
   cts::set_skip_clock_nets $net
 }
+
+# SUPPLIES
+# The cells added here join VDD and VSS now, ahead of any do-not-touch mark.
+global_connect

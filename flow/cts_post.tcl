@@ -132,6 +132,10 @@ foreach buffer $buffers {
 $::tx_clk_input connect $net
 
 set port_master [[ord::get_db] findMaster $port_buffer]
+# The port buffers and inverters are marked do-not-touch below, and a later
+# global_connect passes them by: in run route-1 the 136 supply pins left on no
+# net were all on those cells. They join their supplies first.
+global_connect
 set egress_port_buffers {}
 foreach bterm [$block getBTerms] {
   if { ![string match tx_* [$bterm getName]] } {
@@ -178,3 +182,4 @@ unset_disable_timing [get_cells $egress_port_buffers]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+global_connect

@@ -9,7 +9,7 @@ keeps the 1,024-account table over AHB-Lite. The block is one flat level in
 ASAP7 with eight memory macros (four 256x128 account banks and four
 128x64 register files), timed at 937.5 MHz at SS (0.63 V, 100 C).
 
-![Placed layout](runs/placed.png)
+![Routed layout, signal layers M3 to M7](runs/routed.png)
 
 The design is **not signed off**. The full-size RTL passes its testbench and
 is placed on the designed floorplan, where every path between registers meets
