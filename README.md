@@ -14,8 +14,9 @@ ASAP7 with eight memory macros (four 256x128 account banks and four
 The design is **not signed off**. The full-size RTL passes its testbench and
 is placed on the designed floorplan, where every path between registers meets
 setup at SS, and the project's clock trees meet their insertion and skew
-targets on placement estimates. Detailed routing and the whole sign-off run
-are under way; `signoff/pending` lists what is open. Only a `signoff` run that ends in SIGNOFF PASS signs the block off.
+targets on placement estimates. The first pass
+went through detailed routing to GDS with no router violation (run route-1),
+and its first whole sign-off run failed on the items in `signoff/pending`. Only a `signoff` run that ends in SIGNOFF PASS signs the block off.
 
 ## Targets and results
 
@@ -36,7 +37,15 @@ are under way; `signoff/pending` lists what is open. Only a `signoff` run that e
 | rx clock insertion, skew and data spread, SS | 150 ps, 20 ps, 60 ps | rxa 58.5, 1.4, 13.0 ps; rxb 90.5, 2.4, 10.9 ps (placement estimates) | route-1 after the tree, 2379588 |
 | egress pin skew to tx_clk, SS and FF | 40 ps | every output 1.5 to 18.8 ps ahead of `tx_clk` (placement estimates) | route-1 after the tree, 2379588 |
 | core_clk insertion and skew, SS and FF | 350 ps, 80 ps | 330.1 and 60.5 ps at SS, 203.7 and 44.1 ps at FF (placement estimates) | route-1 after the tree, 2379588 |
-| static IR drop per rail | 3% or less | not measured yet | |
+| setup at SS after routing | met | -296.2 ps, 994 endpoints (TNS -42.4 ns) | `signoff run`, route-1 |
+| hold at FF after routing | met | -55.7 ps, 54 endpoints | `signoff run`, route-1 |
+| egress output budget at SS | met | -3.1 ps, 18 of 177 endpoints | `signoff run`, route-1 |
+| core_clk insertion and skew after routing, SS and FF | 350 ps, 80 ps | 399.1 and 129.4 ps at SS, 271.5 and 111.7 ps at FF | `make clocks`, route-1 |
+| rx insertion, skew and data spread after routing, SS | 150 ps, 20 ps, 60 ps | rxa 54.2, 3.3, 11.2 ps; rxb 77.3, 5.6, 11.2 ps | `make clocks`, route-1 |
+| egress pin skew to tx_clk after routing, SS and FF | 40 ps | every output 0.9 to 17.3 ps ahead | `make clocks`, route-1 |
+| router violations and DRC | none | 0 and 201 (M6.W.2, power via pads) | `signoff run`, route-1 |
+| LVS | clean | pass | `signoff run`, route-1 |
+| static IR drop per rail | 3% or less | not measured (sign-off could not read the final netlist) | route-1 |
 
 Synthesis maps the large modules one at a time and then flattens them
 (`runs/synth_hierarchy.rst`); flat mapping had left setup at -308.8 ps
