@@ -612,6 +612,39 @@ Data flows west to east. The sketch is not to scale.
 The first placement compares this row with a central bank row on density,
 congestion and the bank-to-lane paths before the outline is frozen.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that removed the unreachable read of the
+heartbeat hold state in ``rcs_ingress`` (see the README for its hash). Its
+synthesis (run route-2) gives these areas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - area
+   * - standard cells of the flattened netlist
+     - 8,199.8 um2
+   * - macros, by their outlines
+     - 6,741.5 um2
+
+The cell figure is the sum of the cell outlines that the floorplan step reads,
+which matches the synthesis report (8,199.7 um2 of the 14,804.3 um2 that it
+gives with the macros at their Liberty areas).
+
+The outline follows:
+
+- Core area: (8,199.8 + 6,741.5) / 0.54 = 27,669 um2.
+- Height: the square root of 27,669 / 1.5 is 135.8 um, which rounds to
+  63 steps of 2.16 um, or 136.08 um.
+- Width: 1.5 x 136.08 = 204.12 um.
+- Die: one 2.16 um step of margin on each side, 208.44 x 140.40 um.
+- Starting utilization: 14,941.3 / (204.12 x 136.08) = 53.8%.
+
+The floorplan script uses this outline from the freeze on. Later RTL changes
+need a reason from a report, a review finding or a failing test.
+
 Power grid
 ----------
 

@@ -24,7 +24,9 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # CORNERS
 # The platform maps at its fast corner unless told otherwise.
-export ASAP7_USE_VT   = LVT RVT
+# SLVT is allowed up to a third of the cells; the first flavor named gives
+# the flops and clock buffers.
+export ASAP7_USE_VT   = LVT RVT SLVT
 export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -47,7 +49,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 3000
 export SYNTH_SCRIPT            = $(RCS_FLOW_DIR)/synth.tcl
 
 # FLOORPLAN
-# The outline hook turns the utilization into a 3:2 core on the 2.16 um grid.
+# The outline is the one fixed at the RTL freeze (flow/floorplan.tcl). The
+# flow still wants a utilization or an area before its hook runs.
 export CORE_UTILIZATION     = 54
 export PRE_FLOORPLAN_TCL    = $(RCS_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(RCS_FLOW_DIR)/scan_swap.tcl
@@ -89,16 +92,17 @@ export RCS_FLOW_SDC           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 15
 
 # GLOBAL ROUTE
-# About 50 gcells over the banks stay one track over, each where a macro
-# strap's via stack meets an M8 strap and M2 and M4 are blocked by the macro.
-# Detailed routing passes them on M5 and M7, so global routing keeps going.
+# The main route ended without overflow in run route-1 at the layer
+# adjustments of flow/grt.tcl; -allow_congestion keeps the stage going to its
+# report if a later placement leaves a few gcells over.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# With both corners loaded, the forwarded tx_clk mixes their latencies and the
-# egress outputs read 190 ps short, which repair would chase. The repair after
-# the tree times them one corner at a time instead, so global route repairs
-# nothing.
-export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL    = $(RCS_FLOW_DIR)/grt.tcl
+# Placement parasitics read the worst setup path 200 ps better than global
+# route did in run route-1 (lane results into the commit stage, nets of 20 to
+# 40 fF across the window), so the stage repairs with its own parasitics.
+# flow/grt.tcl takes the egress paths out of timing for that repair and
+# flow/grt_post.tcl puts them back.
+export PRE_GLOBAL_ROUTE_TCL  = $(RCS_FLOW_DIR)/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RCS_FLOW_DIR)/grt_post.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(RCS_FLOW_DIR)/final_report.tcl

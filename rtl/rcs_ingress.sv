@@ -322,9 +322,10 @@ module rcs_ingress (
         issue_lower = room;
         step        = room;
       end
+      // Entries free only by a pop, which ends this state at once, so room
+      // stays 0 here and the next read waits for READ_IDLE.
       HOLD_HEARTBEAT: begin
-        issue_upper = room & pending;
-        push        = space;
+        push = space;
       end
       default: begin
       end
@@ -360,9 +361,7 @@ module rcs_ingress (
           end
         end
         HOLD_HEARTBEAT: begin
-          if (space && issue_upper) begin
-            read_state <= UPPER_DATA;
-          end else if (space) begin
+          if (space) begin
             read_state <= READ_IDLE;
           end
         end
