@@ -18,3 +18,20 @@ if { [info commands ::rcs_global_route] eq "" } {
     ::rcs_global_route {*}$args
   }
 }
+
+# EGRESS PATHS DURING REPAIR
+# The stage repairs with global-route parasitics and both corners loaded, and
+# the forwarded tx_clk then mixes their latencies (see the tree stage). The
+# egress inverters and port buffers are do-not-touch, so their paths are
+# taken out of timing until the repair is done; flow/grt_post.tcl puts them
+# back before the stage writes its constraints.
+set ::rcs_egress_port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [string match tx_* [$bterm getName]] && [$bterm getName] ne "tx_clk" } {
+    lappend ::rcs_egress_port_buffers [[[[$bterm getNet] getFirstOutput] getInst] getName]
+  }
+}
+if { [llength $::rcs_egress_port_buffers] != 67 } {
+  error "found [llength $::rcs_egress_port_buffers] egress port buffers, not 67"
+}
+set_disable_timing [get_cells $::rcs_egress_port_buffers]

@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The stock via arrays put V6 cuts 34 nm apart where the deck wants 45 nm, and
 # V8 arrays break the GDS check, so both get a wider cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
@@ -40,4 +40,4 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
 # halved the overflowing gcells at global route against 2.16 um.
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7

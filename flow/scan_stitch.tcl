@@ -274,6 +274,58 @@ if { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1 } {
   error "core chains are not balanced: $lengths"
 }
 
+# PORT BUFFERS
+# The flow buffers its ports before this hook runs, so the scan ports get
+# their buffers here: each scan input drives its chain's first flop through
+# one, and each scan output is driven through one from its last flop, whose
+# functional loads stay on the flop. A buffer starts beside its pin, inside
+# the core, and legalization moves it onto a row.
+set core [$block getCoreArea]
+proc place_beside_port { inst block name core } {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [port_location $block $name $dbu] x y
+  set x [expr {min(max(round($x * $dbu), [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(round($y * $dbu), [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set input_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set output_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+if { $input_buffer eq "NULL" || $output_buffer eq "NULL" } {
+  error "the scan port buffer cells are not in the libraries"
+}
+set port_buffers 0
+foreach chain [lsort -integer [dict keys $chains]] {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$scan_in getNet]
+  set buffer [odb::dbInst_create $block $input_buffer "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  place_beside_port $buffer $block "scan_in\[$chain\]" $core
+
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set flop_net [$scan_out getNet]
+  set buffer [odb::dbInst_create $block $output_buffer "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  $scan_out disconnect
+  $scan_out connect $port_net
+  [$buffer findITerm A] connect $flop_net
+  [$buffer findITerm Y] connect $port_net
+  place_beside_port $buffer $block "scan_out\[$chain\]" $core
+  incr port_buffers 2
+}
+set scan_en [$block findBTerm scan_en]
+if { $scan_en eq "NULL" || [$scan_en getNet] eq "NULL" } {
+  error "scan_en has no net"
+}
+global_connect
+puts "Scan stitch: $port_buffers scan port buffers"
+
 # RETURN THE CELLS UNPLACED
 foreach name $unplaced {
   set inst [$block findInst $name]
