@@ -308,7 +308,7 @@ module rcs_tb;
   endfunction
 
   for (genvar g = 0; g < 2; g++) begin : g_lane_driver
-    always @(posedge lane_clk[g]) lane_edge(g);
+    always @(posedge lane_clk[g]) if (settings_ready) lane_edge(g);
   end
 
   task automatic lane_edge(int lane);
@@ -537,7 +537,7 @@ module rcs_tb;
     return (core_low_edges >= 4) || (core_low_edges == 0 && core_high_edges >= 1 && core_high_edges <= 3);
   endfunction
 
-  always @(posedge core_clk) core_edge();
+  always @(posedge core_clk) if (settings_ready) core_edge();
 
   task automatic core_edge();
     longint edge_ps;
@@ -590,7 +590,8 @@ module rcs_tb;
     sample_rej_ready = rej_ready;
   endtask
 
-  always @(posedge tx_clk) egress_edge();
+  // tx_clk comes from the DUT, so its random start state can give an edge before the bench is set up.
+  always @(posedge tx_clk) if (settings_ready) egress_edge();
 
   task automatic egress_edge();
     longint  edge_ps;
@@ -769,6 +770,7 @@ module rcs_tb;
       pending = 0;
     end
     possible = '0;
+    reason = '{default: 3'd0};
     reach = 1'b0;
     may_accept = 1'b0;
     may_reject = 1'b0;
@@ -1001,8 +1003,15 @@ module rcs_tb;
     return request.id;
   endfunction
 
+  // The entry is read only once it exists. Verilator evaluates both operands of an && on it and
+  // creates a missing entry when it reads one, with the array's default, which a random start fills.
+  function automatic bit ahb_complete(int id);
+    if (!ahb_responses.exists(id)) return 1'b0;
+    return ahb_responses[id].done;
+  endfunction
+
   task automatic ahb_wait(int id, output ahb_response_t response);
-    while (!(ahb_responses.exists(id) && ahb_responses[id].done)) @(ahb_done_event);
+    while (!ahb_complete(id)) @(ahb_done_event);
     response = ahb_responses[id];
   endtask
 
@@ -1580,6 +1589,7 @@ module rcs_tb;
   function automatic void choose_accounts(int count, int stride, int stream);
     int account;
     bit used [1024];
+    used = '{default: 1'b0};
     accounts.delete();
     while (accounts.size() < count) begin
       account = (rnd(stream) % (1024 / stride)) * stride;
@@ -1691,6 +1701,9 @@ module rcs_tb;
   function automatic real steady_rate(output longint from_ps, output longint to_ps);
     int first;
     int last;
+    from_ps = 0;
+    to_ps = 0;
+    if (output_ps.size() < 2) return 0.0;
     output_ps.sort();
     first = output_ps.size() / 10;
     last = (output_ps.size() * 9) / 10;
@@ -1906,8 +1919,10 @@ module rcs_tb;
       end
       shadow_data = data;
       shadow_data_valid = 4'hF;
-      commands[id].data = data;
-      table_reads.push_back(id);
+      if (commands.exists(id)) begin
+        commands[id].data = data;
+        table_reads.push_back(id);
+      end
     end
     if (response.error || response.aborted) fail($sformatf("table command on account %0d: %s", account, response.error ? "ERROR" : "cut"));
   endtask
@@ -1923,6 +1938,8 @@ module rcs_tb;
     int            lane;
     longint        at_ps;
     real           first_ns;
+    notional = '{default: '0};
+    bits = '{default: '0};
     choose_accounts(64, 1, 0);
     hot_accounts.delete();
     for (int index = 0; index < 16; index++) hot_accounts.push_back(accounts[index]);
@@ -2678,7 +2695,7 @@ module rcs_tb;
     end
     wait_lanes_idle_lane(lane);
     wait_until_ns($realtime + 20.0);
-    while (!ahb_responses.exists(id)) @(posedge hclk);
+    while (!ahb_complete(id)) @(posedge hclk);
     response = ahb_responses[id];
     if (response.error || response.aborted || response.rdata[15:0] != 0) begin
       fail($sformatf("read of lane %0d's framing counter on the first hclk edge after its reset: %s %h", lane,
@@ -2801,7 +2818,7 @@ module rcs_tb;
     core_rst_n = 1'b1;
     core_rise_ps = now_ps();
     core_end_ns = next_edge_ns(core_phase_ns, core_period_ns) + core_period_ns;
-    while (!ahb_responses.exists(id)) @(posedge hclk);
+    while (!ahb_complete(id)) @(posedge hclk);
     response = ahb_responses[id];
     if (response.accept_ps <= longint'(core_end_ns * 1000.0)) begin
       if (!response.error) fail("a CTRL write in the core's reset cycles was answered OKAY");
@@ -2879,7 +2896,7 @@ module rcs_tb;
     if (which[0]) hold_orders_after(20.0);
     reset_pulse(which, CORE_RESET_CYCLES, LANE_RESET_CYCLES, AHB_RESET_CYCLES);
     repeat (3) @(posedge hclk);
-    while (!(ahb_responses.exists(id) && ahb_responses[id].done)) @(posedge hclk);
+    while (!ahb_complete(id)) @(posedge hclk);
     response = ahb_responses[id];
     case (kind)
       0: what = "CTRL read";
@@ -2929,7 +2946,7 @@ module rcs_tb;
     wait_until_ns(edge_ns + offset * hclk_period_ns);
     reset_pulse(4'b1000, CORE_RESET_CYCLES, LANE_RESET_CYCLES, AHB_RESET_CYCLES);
     repeat (3) @(posedge hclk);
-    while (!(ahb_responses.exists(id) && ahb_responses[id].done)) @(posedge hclk);
+    while (!ahb_complete(id)) @(posedge hclk);
     response = ahb_responses[id];
     outcome = response.aborted ? "cut" : (response.error ? "ERROR" : "OKAY");
     note($sformatf("AHB reset %0.1f hclk periods from a table write's address phase: %s", offset, outcome));
@@ -3101,6 +3118,20 @@ module rcs_tb;
 
   // Every variable gets its start value here, because gate-level runs fill uninitialised ones at random.
   function automatic void initialize_bench();
+    // Missing entries of an associative array read as its default, so each gets one.
+    isolated_orders = '{default: 1'b0};
+    commands = '{default: '0};
+    ahb_responses = '{default: '0};
+    ahb_accept_ps = '{default: 0};
+    egress_queue.delete();
+    reject_queue.delete();
+    output_ps.delete();
+    table_reads.delete();
+    ahb_queue.delete();
+    accounts.delete();
+    recent_accounts.delete();
+    traffic_accounts.delete();
+    hot_accounts.delete();
     error_count = 0;
     run_finished = 1'b0;
     n_lanes = 4;
@@ -3169,6 +3200,9 @@ module rcs_tb;
     excluded_account = -1;
     quiet_account = 0;
     for (int lane = 0; lane < 2; lane++) begin
+      beat_queue[lane].delete();
+      windows[lane].delete();
+      candidates[lane].delete();
       pin_beat[lane] = '0;
       lane_valid[lane] = 1'b0;
       lane_tag[lane] = '0;
@@ -3200,6 +3234,8 @@ module rcs_tb;
       add_window(lane, 0, 64'h7FFF_FFFF_FFFF_FFFF, WINDOW_FORBID);
     end
     for (int account = 0; account < 1024; account++) begin
+      pending_writes[account].delete();
+      history[account].delete();
       model_record[account] = '0;
       model_known[account] = 1'b0;
       hypotheses[account] = 9'd1;
