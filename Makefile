@@ -4,7 +4,7 @@ CORES ?= 8
 RESULTS := build/flow/results/asap7/rcs/base
 MODELS := $(wildcard model/*.m)
 
-.PHONY: help model check-cases bench function place early check-floorplan ci gds xprop scan clocks checks signoff clean
+.PHONY: help model check-cases bench function place early check-floorplan ci gds views xprop scan clocks checks signoff clean
 
 help:
 	@echo "make model            Murphi models (outside CI)"
@@ -12,6 +12,7 @@ help:
 	@echo "make place            flow through placement"
 	@echo "make ci               what CI runs"
 	@echo "make gds              flow to GDS"
+	@echo "make views            hand-off views from the final database"
 	@echo "make checks           the project's own checks on the final design"
 	@echo "make signoff          everything from a clean checkout, then signoff and the own checks"
 
@@ -49,6 +50,9 @@ check-floorplan: place
 gds:
 	$(PYTHON) scripts/flow_stage.py finish --cores $(CORES)
 
+views: gds
+	$(PYTHON) scripts/views.py $(RESULTS)/6_final.odb --out build/views
+
 # OWN CHECKS
 xprop:
 	$(PYTHON) scripts/check_xprop.py
@@ -68,7 +72,7 @@ ci: check-cases function early check-floorplan
 # The own checks run even when sign-off is open, and a miss in either fails.
 signoff: gds
 	signoff run signoff/rcs.toml --out build/signoff/rcs; verdict=$$?; \
-	$(MAKE) -k checks && exit $$verdict
+	$(MAKE) -k checks views && exit $$verdict
 
 clean:
 	rm -rf build/flow build/signoff build/model

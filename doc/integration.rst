@@ -237,32 +237,106 @@ set through its chain.
 Hand-off views
 --------------
 
+The block is handed over as the views below, all written from the final
+database of the flow (``6_final.odb``) by ``scripts/views.py``, which runs
+``flow/views.tcl``:
+
+.. code-block:: shell
+
+   python3 scripts/views.py build/flow/results/asap7/rcs/base/6_final.odb --out build/views
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 46 24
+   :widths: 26 74
 
-   * - view
+   * - file
      - content
-     - status
-   * - GDS
-     - layout of ``rcs``
-     - to be delivered
-   * - LEF
-     - abstract with pins, obstructions and supply pins
-     - to be delivered
-   * - Liberty
-     - timing views at SS, TT and FF
-     - to be delivered
-   * - netlist
-     - Verilog, with scan inserted, and the chain order
-     - to be delivered
-   * - SPEF
-     - extracted parasitics
-     - to be delivered
-   * - SDC
-     - one for each mode, ``func`` and ``shift``
-     - to be delivered
-   * - skew tables
-     - each ingress lane's insertion and skew, and the egress pin skew, at SS
-       and FF
-     - to be delivered
+   * - ``rcs.gds``
+     - the flow's layout, ``6_final.gds``, copied unchanged
+   * - ``rcs.lef``
+     - abstract with the signal pins on M4 (west and east) and M5 (north and
+       south), VDD and VSS as the M9 straps, and every layer that the block
+       uses blocked over the whole outline
+   * - ``rcs_slow.lib``, ``rcs_fast.lib``
+     - timing models of the cell ``rcs`` at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C)
+   * - ``rcs.v``
+     - netlist with the scan chains, without taps, fillers and decaps
+   * - ``rcs.spef``
+     - parasitics extracted with the kit's OpenRCX rules
+   * - ``rcs.sdc``
+     - the functional constraints as the block was timed
+   * - ``rcs_model.sdc``
+     - ``rcs.sdc`` without ``set_driving_cell``, from which the models are
+       written
+
+We write the views in three OpenROAD sessions. The first loads SS and FF,
+extracts the parasitics, and writes the SPEF, the SDC, the netlist and the
+abstract. Each model is then written in a session that loads its own corner
+alone, because with both corners loaded the fast model takes the slow
+clock-to-output. The driver fails when a view is missing or empty, when a
+session exits with an error or runs past its time-out, when the abstract, the
+netlist or a model has other pins than the database's 321 signal terminals
+(and VDD and VSS), when a net is named like an instance, which no Verilog
+reader accepts, and when a model holds a negative delay.
+
+Constraints and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rcs.sdc`` is written by the timer from ``constraints/func.sdc`` once the
+  parasitics are read. The port budgets there count from the mean clock
+  arrival at the registers, so each input and output delay names a register
+  near that mean at SS and FF as its ``-reference_pin``. These are pins inside
+  the block, so ``rcs.sdc`` is read with the netlist and the SPEF, not with
+  the models. The reasons for the exceptions stand in the project's
+  constraint files.
+- ``scan_en`` is held at 0, so the SDC and the models describe the
+  functional mode.
+- The kit's extraction rules have one corner, so a single SPEF serves SS and
+  FF, and both models are timed with it.
+
+Timing models
+~~~~~~~~~~~~~
+
+- The models are written without the SDC's driving cells, because
+  ``write_timing_model`` counts a clock port's driving cell into every arc.
+  Every arc starts at the block's pin, and the chip's own drivers come on top.
+- The models carry no OCV derate and no clock uncertainty. The block meets its
+  own timing with 5% derates (10% on the macros), and the chip's derate on the
+  cell ``rcs`` stands for that.
+- Each clock input carries its insertion as ``min_clock_tree_path`` and
+  ``max_clock_tree_path``. Without derate and driving cell these read below the
+  insertion in the block's clock tables, which include both.
+- The reset pins have setup arcs to their own clocks, from the 1 ns bound on
+  the route to each synchronizer, and no hold arcs. At the chip they stay
+  asynchronous, as set out under Resets.
+- VDD and VSS appear in the models as input pins without arcs.
+
+``tx_clk`` is an output of the models with a ``rising_edge`` and a
+``falling_edge`` arc from ``core_clk``. The Liberty holds no generated clock,
+so the chip creates it on the instance's pin, for example
+``create_generated_clock -name tx_clk -source [get_pins u_rcs/core_clk]
+-divide_by 1 [get_pins u_rcs/tx_clk]``. Two tool faults are worked around
+here, and an integrator who writes models of this block again must do the same:
+
+- ``write_timing_model`` gives a generated clock on an output port an arc from
+  that port to itself, so the model sessions delete the clock before writing.
+- It also gives the ``rising_edge`` arc a fall delay and the ``falling_edge``
+  arc a rise delay (about -530 ps at SS), which no path in the block has. With
+  them, OpenSTA took the rise of ``tx_clk`` from the fall of ``core_clk`` and
+  gave ``tx_data[0]`` a setup slack of -844 ps against it. ``flow/views.tcl``
+  drops those tables, and the same check then passed at SS and FF.
+
+Not covered yet
+~~~~~~~~~~~~~~~
+
+- The requirements ask for a TT model and for the constraints of the shift
+  mode as well. The driver writes neither.
+- The skew tables come from ``scripts/check_clocks.py`` (``make clocks``), not
+  from this driver.
+- On the routed database available so far, the driver fails on the netlist:
+  57 side buffers of the egress column share their names with their output
+  nets. The SPEF then leaves 59 nets partly unannotated when it is read back,
+  those 57 and the two nets of an inverter on the ``tx_tag[0]`` path whose
+  instance name holds brackets. The clock tree script now names the side nets
+  apart, and the views are to be written again from the next route.

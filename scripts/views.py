@@ -1,0 +1,269 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+
+from check_clocks import flow_variables
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+RESULTS = os.path.join(ROOT, "build", "flow", "results", "asap7", "rcs", "base")
+SCRIPT = os.path.join(ROOT, "flow", "views.tcl")
+
+CORNERS = [("slow", "SLOW_LIB_FILES"), ("fast", "FAST_LIB_FILES")]
+SHARED_VIEWS = ["rcs.spef", "rcs.sdc", "rcs_model.sdc", "rcs.v", "rcs.lef"]
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print("FAIL " + message, flush=True)
+
+
+def verdict(summary):
+    if failures:
+        print("VIEWS FAIL: %d %s" % (len(failures), "problem" if len(failures) == 1 else "problems"))
+        return 1
+    print("VIEWS PASS: " + summary)
+    return 0
+
+
+def session(role, corners, args, settings, threads):
+    environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    environment.update(VIEWS_ROLE=role,
+                       VIEWS_CORNERS=" ".join(corners),
+                       VIEWS_ODB=args.odb,
+                       VIEWS_SDC=args.sdc,
+                       VIEWS_OUT=args.out,
+                       VIEWS_RCX_RULES=settings["RCX_RULES"],
+                       VIEWS_FIGURES=os.path.join(args.logs, role + ".figures"))
+    for corner, variable in CORNERS:
+        environment["VIEWS_LIBS_" + corner.upper()] = settings[variable]
+    command = ["openroad", "-threads", str(threads), "-no_splash", "-exit", SCRIPT]
+    log = open(os.path.join(args.logs, role + ".log"), "w")
+    # The functional SDC sources its parts by paths from the project's root.
+    process = subprocess.Popen(command, cwd=ROOT, env=environment, stdout=log, stderr=subprocess.STDOUT,
+                               start_new_session=True)
+    return role, process, log, time.time()
+
+
+def finish(job, timeout):
+    role, process, log, start = job
+    try:
+        code = process.wait(timeout=max(1.0, start + timeout - time.time()))
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+        log.close()
+        fail("%s: openroad ran past %d s and was stopped (%s)" % (role, timeout, log.name))
+        return None
+    log.close()
+    print("%s: openroad exited with %d after %.0f s" % (role, code, time.time() - start), flush=True)
+    if code != 0:
+        tail = open(log.name, errors="replace").read().splitlines()[-3:]
+        fail("%s: openroad exited with %d (%s): %s" % (role, code, log.name, " | ".join(tail)))
+        return None
+    figures_file = os.path.join(os.path.dirname(log.name), role + ".figures")
+    lines = open(figures_file).read().splitlines() if os.path.exists(figures_file) else []
+    if not lines or lines[-1] != "end":
+        fail("%s: the session stopped before its last step (%s)" % (role, log.name))
+        return None
+    figures = {}
+    for line in lines[:-1]:
+        fields = line.split()
+        if fields:
+            figures.setdefault(fields[0], []).append(fields[1:])
+    warnings = {}
+    for line in open(log.name, errors="replace"):
+        match = re.match(r"\[WARNING (\w+-\d+)\]", line)
+        if match:
+            warnings[match.group(1)] = warnings.get(match.group(1), 0) + 1
+    if warnings:
+        print("%s: warnings %s" % (role, ", ".join("%s x%d" % item for item in sorted(warnings.items()))))
+    for label, missing, partial in figures.get("annotation", []):
+        print("%s: %s drivers without parasitics, %s partly without" % (label, missing, partial))
+        if int(partial):
+            print("WARN %s: %s nets are only partly annotated from rcs.spef" % (label, partial))
+    return figures
+
+
+def lef_pins(path):
+    signals, supplies = [], []
+    name = None
+    for line in open(path):
+        fields = line.split()
+        if fields[:1] == ["PIN"]:
+            name = fields[1]
+        elif fields[:1] == ["USE"] and name:
+            (supplies if fields[1] in ("POWER", "GROUND") else signals).append(name)
+            name = None
+    return signals, supplies
+
+
+def netlist_ports(path):
+    count = 0
+    declarations = re.findall(r"^\s*(?:input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*\S+\s*;", open(path).read(), re.M)
+    for high, low in declarations:
+        count += abs(int(high) - int(low)) + 1 if high else 1
+    return count
+
+
+def driving_cells(path):
+    return sum(1 for line in open(path) if line.startswith("set_driving_cell"))
+
+
+def liberty_pins(path):
+    return len(re.findall(r"^\s*pin\s*\(", open(path).read(), re.M))
+
+
+def negative_delays(path):
+    pins = set()
+    pin = table = None
+    for line in open(path):
+        match = re.match(r"\s*(pin|cell_rise|cell_fall|rise_transition|fall_transition)\(\"?([^\")]*)", line)
+        if match and match.group(1) == "pin":
+            pin = match.group(2)
+        elif match:
+            table = match.group(1)
+        elif table and line.strip().startswith("values("):
+            values = [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", line)]
+            if table.startswith("cell_") and min(values, default=0.0) < 0:
+                pins.add(pin)
+            table = None
+    return sorted(pins)
+
+
+def check_shared(out, figures, present):
+    signals, powers, grounds = [int(field) for field in figures["terminals"][0]]
+    if "rcs.lef" in present:
+        pins, supplies = lef_pins(os.path.join(out, "rcs.lef"))
+        print("rcs.lef: %d signal and %d supply pins; database: %d signal, %d power and %d ground terminals"
+              % (len(pins), len(supplies), signals, powers, grounds))
+        if len(pins) != signals or len(set(pins)) != len(pins) or len(supplies) != powers + grounds:
+            fail("rcs.lef has %d signal and %d supply pins, the database %d and %d"
+                 % (len(pins), len(supplies), signals, powers + grounds))
+    if "rcs.sdc" in present and "rcs_model.sdc" in present:
+        full = driving_cells(os.path.join(out, "rcs.sdc"))
+        stripped = driving_cells(os.path.join(out, "rcs_model.sdc"))
+        print("rcs.sdc: %d driving cells; rcs_model.sdc: %d" % (full, stripped))
+        if stripped:
+            fail("rcs_model.sdc still sets %d driving cells" % stripped)
+    if "rcs.v" in present:
+        ports = netlist_ports(os.path.join(out, "rcs.v"))
+        if ports != signals:
+            fail("rcs.v has %d port bits, the database %d signal terminals" % (ports, signals))
+        clashes = figures["clashes"][0]
+        if int(clashes[0]):
+            fail("rcs.v: %s nets are named like an instance (%s), which Verilog readers reject"
+                 % (clashes[0], " ".join(clashes[1:])))
+    return signals + powers + grounds
+
+
+def check_model(path, figures, terminals):
+    name = os.path.basename(path)
+
+    # write_timing_model lists the supply terminals as plain input pins.
+    count = liberty_pins(path)
+    if count != terminals:
+        fail("%s has %d pins, the database %d terminals" % (name, count, terminals))
+    negative = negative_delays(path)
+    if negative:
+        fail("%s has negative delays on %s" % (name, ", ".join(negative)))
+
+    # Each forwarded clock has a rising_edge and a falling_edge arc, and each
+    # of them one delay and one transition table without a path.
+    for fields in figures.get("forwarded", []):
+        print("%s: forwarded clocks %s, %s tables without a path dropped" % (name, " ".join(fields[:-1]) or "none",
+                                                                           fields[-1]))
+        if int(fields[-1]) != 4 * len(fields[:-1]):
+            fail("%s: %s tables dropped, expected 4 for each forwarded clock" % (name, fields[-1]))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("odb", nargs="?", default=os.path.join(RESULTS, "6_final.odb"))
+    parser.add_argument("--out", required=True, help="folder for the hand-off views")
+    parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "func.sdc"))
+    parser.add_argument("--gds", help="layout to copy; default 6_final.gds beside the database")
+    parser.add_argument("--no-gds", action="store_true", help="write the views without the layout")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds for each session")
+    args = parser.parse_args()
+    args.odb = os.path.abspath(args.odb)
+    args.sdc = os.path.abspath(args.sdc)
+    args.out = os.path.abspath(args.out)
+    args.logs = os.path.join(args.out, "logs")
+    if args.gds is None and not args.no_gds:
+        args.gds = os.path.join(os.path.dirname(args.odb), "6_final.gds")
+
+    # INPUTS
+    for path in [args.odb, args.sdc, SCRIPT] + ([args.gds] if args.gds else []):
+        if not os.path.isfile(path):
+            fail("no file %s" % path)
+    if failures:
+        return verdict("")
+
+    # Old views are removed first, so that none of them can stand in for a missing one.
+    views = SHARED_VIEWS + ["rcs_%s.lib" % corner for corner, _ in CORNERS] + ["rcs.gds"]
+    for name in views:
+        if os.path.isfile(os.path.join(args.out, name)):
+            os.remove(os.path.join(args.out, name))
+    shutil.rmtree(args.logs, ignore_errors=True)
+    os.makedirs(args.logs)
+    try:
+        settings = flow_variables([variable for _, variable in CORNERS] + ["RCX_RULES"], args.logs)
+    except (OSError, RuntimeError, subprocess.TimeoutExpired) as error:
+        fail(str(error))
+        return verdict("")
+
+    # SHARED VIEWS
+    shared = finish(session("shared", [corner for corner, _ in CORNERS], args, settings, args.threads), args.timeout)
+
+    # TIMING MODELS
+    # One session a corner, run side by side on half the threads each.
+    models = {}
+    if shared is not None:
+        threads = max(1, args.threads // len(CORNERS))
+        jobs = [session(corner, [corner], args, settings, threads) for corner, _ in CORNERS]
+        for job in jobs:
+            models[job[0]] = finish(job, args.timeout)
+
+    # LAYOUT
+    if args.gds:
+        try:
+            shutil.copyfile(args.gds, os.path.join(args.out, "rcs.gds"))
+        except OSError as error:
+            fail("GDS not copied: %s" % error)
+    else:
+        views.remove("rcs.gds")
+        print("note: no GDS copied (--no-gds)")
+
+    # CHECKS
+    present = []
+    for name in views:
+        path = os.path.join(args.out, name)
+        if os.path.isfile(path) and os.path.getsize(path) > 0:
+            present.append(name)
+        else:
+            fail("%s is missing or empty" % name)
+    if shared is not None:
+        terminals = check_shared(args.out, shared, present)
+        for corner, _ in CORNERS:
+            name = "rcs_%s.lib" % corner
+            if name in present:
+                check_model(os.path.join(args.out, name), models.get(corner) or {}, terminals)
+
+    for name in views:
+        path = os.path.join(args.out, name)
+        if os.path.isfile(path):
+            print("%-16s %12d bytes" % (name, os.path.getsize(path)))
+    return verdict("%d views in %s" % (len(views), args.out))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
