@@ -473,19 +473,42 @@ module rcs_ahb #(
   end
 
   // CHECKS
-  assert property (@(posedge hclk) disable iff (hrst !== 1'b0)
+  // The checks start once their domain has been in reset for two cycles,
+  // since the state before it is arbitrary and a random synchronizer state
+  // can give a reset of one cycle at the start.
+  logic hclk_reset_q = 1'b0;  // assertions only
+  logic hclk_checks_on = 1'b0;  // assertions only
+
+  always_ff @(posedge hclk) begin
+    hclk_reset_q <= hrst;
+    if (hrst && hclk_reset_q) begin
+      hclk_checks_on <= 1'b1;
+    end
+  end
+
+  logic core_reset_q = 1'b0;  // assertions only
+  logic core_checks_on = 1'b0;  // assertions only
+
+  always_ff @(posedge core_clk) begin
+    core_reset_q <= core_rst;
+    if (core_rst && core_reset_q) begin
+      core_checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge hclk) disable iff (hrst !== 1'b0 || !hclk_checks_on)
     !$rose(req) || !$past(ack_seen));
 
-  assert property (@(posedge hclk) disable iff (hrst !== 1'b0)
+  assert property (@(posedge hclk) disable iff (hrst !== 1'b0 || !hclk_checks_on)
     !$past(error_first) || (hresp && hreadyout));
 
-  assert property (@(posedge hclk)
+  assert property (@(posedge hclk) disable iff (!hclk_checks_on)
     !($past(start) === 1'b1 && $past(hrst) === 1'b1) || (hresp && !hreadyout));
 
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !core_checks_on)
     !$rose(tbl_req) || !$past(ack));
 
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !core_checks_on)
     !(tbl_abort && tbl_req));
 
 endmodule

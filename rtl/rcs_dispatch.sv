@@ -232,16 +232,29 @@ module rcs_dispatch #(
   assign rob_wr_idx = seq_low;
 
   // PROTOCOL CHECKS
-  a_start_onehot: assert property (@(posedge clk) disable iff (rst) (lane_start & (lane_start - 1'b1)) == '0)
+  // The checks start once their domain has been in reset for two cycles,
+  // since the state before it is arbitrary and a random synchronizer state
+  // can give a reset of one cycle at the start.
+  logic reset_q = 1'b0;  // assertions only
+  logic checks_on = 1'b0;  // assertions only
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+    if (rst && reset_q) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_start_onehot: assert property (@(posedge clk) disable iff (rst || !checks_on) (lane_start & (lane_start - 1'b1)) == '0)
     else $error("two lanes started at once");
 
-  a_start_idle: assert property (@(posedge clk) disable iff (rst) (lane_start & ~lane_idle) == '0)
+  a_start_idle: assert property (@(posedge clk) disable iff (rst || !checks_on) (lane_start & ~lane_idle) == '0)
     else $error("busy lane started");
 
-  a_hold_drained: assert property (@(posedge clk) disable iff (rst) !t_req || !hold_match)
+  a_hold_drained: assert property (@(posedge clk) disable iff (rst || !checks_on) !t_req || !hold_match)
     else $error("table access while the window holds the account");
 
-  a_hold_order: assert property (@(posedge clk) disable iff (rst) !alloc_valid || !hold_valid || alloc_account != hold_account)
+  a_hold_order: assert property (@(posedge clk) disable iff (rst || !checks_on) !alloc_valid || !hold_valid || alloc_account != hold_account)
     else $error("order of a held account dispatched");
 
 endmodule

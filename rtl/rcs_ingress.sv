@@ -458,27 +458,50 @@ module rcs_ingress (
   assign head_ts = head_order[31:0];
 
   // CHECKS
+  // The checks start once their domain has been in reset for two cycles,
+  // since the state before it is arbitrary and a random synchronizer state
+  // can give a reset of one cycle at the start.
+  logic rx_reset_q = 1'b0;  // assertions only
+  logic rx_checks_on = 1'b0;  // assertions only
+
+  always_ff @(posedge rx_clk) begin
+    rx_reset_q <= rx_rst;
+    if (rx_rst && rx_reset_q) begin
+      rx_checks_on <= 1'b1;
+    end
+  end
+
+  logic core_reset_q = 1'b0;  // assertions only
+  logic core_checks_on = 1'b0;  // assertions only
+
+  always_ff @(posedge core_clk) begin
+    core_reset_q <= core_rst;
+    if (core_rst && core_reset_q) begin
+      core_checks_on <= 1'b1;
+    end
+  end
+
   // Each Gray pointer moves by at most one bit per clock of its own domain.
   // The write pointer crosses to the faster core clock, so its synchronized
   // copy also moves by at most one bit between samples. A flush steps the read
   // pointer on every core clock, so the rx side can see two steps between its
   // samples, each of them a value that the pointer held.
-  assert property (@(posedge rx_clk) disable iff (core_rst !== 1'b0 || rx_rst !== 1'b0)
+  assert property (@(posedge rx_clk) disable iff (core_rst !== 1'b0 || rx_rst !== 1'b0 || !rx_checks_on || !core_checks_on)
     $onehot0(wptr ^ $past(wptr)));
 
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || rx_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || rx_rst !== 1'b0 || !rx_checks_on || !core_checks_on)
     $onehot0(rptr ^ $past(rptr)));
 
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || rx_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || rx_rst !== 1'b0 || !rx_checks_on || !core_checks_on)
     $onehot0(core_wptr ^ $past(core_wptr)));
 
-  assert property (@(posedge rx_clk) disable iff (rx_rst !== 1'b0)
+  assert property (@(posedge rx_clk) disable iff (rx_rst !== 1'b0 || !rx_checks_on)
     !(buffer_we && full));
 
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !core_checks_on)
     !head_pop || head_valid);
 
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !core_checks_on)
     !push || space);
 
 endmodule

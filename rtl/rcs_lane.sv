@@ -147,13 +147,26 @@ module rcs_lane (
   end
 
   // PROTOCOL CHECKS
-  a_start_idle: assert property (@(posedge clk) disable iff (rst) !start || idle)
+  // The checks start once their domain has been in reset for two cycles,
+  // since the state before it is arbitrary and a random synchronizer state
+  // can give a reset of one cycle at the start.
+  logic reset_q = 1'b0;  // assertions only
+  logic checks_on = 1'b0;  // assertions only
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+    if (rst && reset_q) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_start_idle: assert property (@(posedge clk) disable iff (rst || !checks_on) !start || idle)
     else $error("lane started while busy");
 
-  a_grant_request: assert property (@(posedge clk) disable iff (rst) !rd_gnt || rd_req)
+  a_grant_request: assert property (@(posedge clk) disable iff (rst || !checks_on) !rd_gnt || rd_req)
     else $error("lane granted without a request");
 
-  a_single_result: assert property (@(posedge clk) disable iff (rst) !res_valid || (!rd_req && step == '0))
+  a_single_result: assert property (@(posedge clk) disable iff (rst || !checks_on) !res_valid || (!rd_req && step == '0))
     else $error("lane result out of its schedule");
 
 endmodule

@@ -88,11 +88,24 @@ module rcs_merge (
   assign seq_next = seq;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The checks start once their domain has been in reset for two cycles,
+  // since the state before it is arbitrary and a random synchronizer state
+  // can give a reset of one cycle at the start.
+  logic reset_q = 1'b0;  // assertions only
+  logic checks_on = 1'b0;  // assertions only
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+    if (rst && reset_q) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     !($past(m_valid) && !$past(m_ready))
     || (m_valid && m_order == $past(m_order) && m_seq == $past(m_seq) && m_lane == $past(m_lane)));
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     !(a_head_pop && b_head_pop));
 
 endmodule

@@ -86,11 +86,24 @@ module rcs_reject (
   end
 
   // PROTOCOL CHECKS
-  a_capacity: assert property (@(posedge clk) disable iff (rst)
+  // The checks start once their domain has been in reset for two cycles,
+  // since the state before it is arbitrary and a random synchronizer state
+  // can give a reset of one cycle at the start.
+  logic reset_q = 1'b0;  // assertions only
+  logic checks_on = 1'b0;  // assertions only
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+    if (rst && reset_q) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_capacity: assert property (@(posedge clk) disable iff (rst || !checks_on)
     fill <= 3'(DEPTH) && (fill == '0 || rej_valid))
     else $error("reject store out of step with its output");
 
-  a_hold: assert property (@(posedge clk) disable iff (rst)
+  a_hold: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !$past(rej_valid && !rej_ready) || (rej_valid && rej_data == $past(rej_data)))
     else $error("reject record changed while refused");
 

@@ -190,23 +190,36 @@ module rcs_rob #(
   assign rj_record = {3'd0, order_high[31:20], shown_ingress, 3'(shown_lane), shown_reason, order_high[17:8], drain_seq};
 
   // PROTOCOL CHECKS
-  a_no_overwrite: assert property (@(posedge clk) disable iff (rst)
+  // The checks start once their domain has been in reset for two cycles,
+  // since the state before it is arbitrary and a random synchronizer state
+  // can give a reset of one cycle at the start.
+  logic reset_q = 1'b0;  // assertions only
+  logic checks_on = 1'b0;  // assertions only
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+    if (rst && reset_q) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_no_overwrite: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !rob_wr_valid || (count < 8'd128 && !verdict_done[rob_wr_idx] && rob_wr_idx == head + count[6:0]))
     else $error("entry %0d written before it drained", rob_wr_idx);
 
-  a_commit_live: assert property (@(posedge clk) disable iff (rst)
+  a_commit_live: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !cm_valid || ({1'b0, 7'(cm_rob_idx - head)} < count && !verdict_done[cm_rob_idx]))
     else $error("commit to entry %0d that holds no order", cm_rob_idx);
 
-  a_commit_reason: assert property (@(posedge clk) disable iff (rst)
+  a_commit_reason: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !cm_valid || cm_accept == (cm_reason == 3'd0))
     else $error("commit accept and reason disagree");
 
-  a_drain_order: assert property (@(posedge clk) disable iff (rst)
+  a_drain_order: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(eg_valid || rj_valid) || (verdict_done[head] && drain_seq[6:0] == head && count != '0))
     else $error("drain offered entry %0d out of order", head);
 
-  a_read_write: assert property (@(posedge clk) disable iff (rst)
+  a_read_write: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(read_high && rob_wr_valid && head_next == rob_wr_idx))
     else $error("read of the entry being written");
 

@@ -567,34 +567,47 @@ module rcs_window #(
 
   // ASSERTIONS
 `ifndef SYNTHESIS
-  a_commit_order: assert property (@(posedge clk) disable iff (rst)
+  // The checks start once their domain has been in reset for two cycles,
+  // since the state before it is arbitrary and a random synchronizer state
+  // can give a reset of one cycle at the start.
+  logic reset_q = 1'b0;  // assertions only
+  logic checks_on = 1'b0;  // assertions only
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+    if (rst && reset_q) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_commit_order: assert property (@(posedge clk) disable iff (rst || !checks_on)
     fire |-> ({head_rob_high, head_q} == cm_rob_idx + 7'd1));
 
-  a_commit_head: assert property (@(posedge clk) disable iff (rst)
+  a_commit_head: assert property (@(posedge clk) disable iff (rst || !checks_on)
     fire |-> (valid_q[head_q] && !committed_q[head_q] && done_q[head_q]
               && (head_sel_q == ENTRIES'(1) << head_q)));
 
-  a_writeback_order: assert property (@(posedge clk) disable iff (rst)
+  a_writeback_order: assert property (@(posedge clk) disable iff (rst || !checks_on)
     wb_valid |-> (cm_valid && cm_accept && valid_q[cm_rob_idx[3:0]]
                   && committed_q[cm_rob_idx[3:0]]
                   && (entry_account[cm_rob_idx[3:0]] == wb_account)));
 
-  a_writeback_each_accept: assert property (@(posedge clk) disable iff (rst)
+  a_writeback_each_accept: assert property (@(posedge clk) disable iff (rst || !checks_on)
     (cm_valid && cm_accept) |-> wb_valid);
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (rst)
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst || !checks_on)
     alloc_valid |-> (!valid_q[alloc_idx] && (alloc_rob_idx[3:0] == alloc_idx)));
 
-  a_result_once: assert property (@(posedge clk) disable iff (rst)
+  a_result_once: assert property (@(posedge clk) disable iff (rst || !checks_on)
     |result_hit |-> (((result_hit & ~valid_q) == '0) && ((result_hit & done_q) == '0)));
 
-  a_one_committed: assert property (@(posedge clk) disable iff (rst)
+  a_one_committed: assert property (@(posedge clk) disable iff (rst || !checks_on)
     $onehot0(valid_q & committed_q));
 
   // The commit recomputes the sum from the stored record, so res_sum is only
   // checked here.
   for (genvar lane = 0; lane < N_LANES; lane++) begin : g_lane_check
-    a_lane_result: assert property (@(posedge clk) disable iff (rst)
+    a_lane_result: assert property (@(posedge clk) disable iff (rst || !checks_on)
       res_valid[lane] |-> (!res_reason[lane][2]
                            && (res_sum[lane] == {1'b0, res_record[lane][39:0]} + {1'b0, res_notional[lane]})));
   end
