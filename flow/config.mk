@@ -90,6 +90,11 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export RCS_FLOW_SDC           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 15
+# Detailed routing took 34 ps from the worst setup slack of global route and
+# left 85 pins over the slew limit at SS in run route-2, so repair aims that
+# far inside both.
+export SETUP_SLACK_MARGIN     = 40
+export SLEW_MARGIN            = 30
 
 # GLOBAL ROUTE
 # The main route ended without overflow in run route-1 at the layer

@@ -106,8 +106,11 @@ puts "Disconnected [llength $::macro_clock_pins] macro clock pins"
 # every other branch to match. Every gate, hclk's too, takes the strongest
 # cell, which drives a group in about 35 ps at SS where ICGx1 needs 90.
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
-set group_size 32                 ;# flops
-set group_span 80.0               ;# um, width plus height
+# Groups of 32 flops over up to 80 um left 25 leaf nets over the 60 ps clock
+# slew limit at TT in run route-2 (up to 101 ps), all of them either full or
+# spread wider than 55 um.
+set group_size 20                 ;# flops
+set group_span 45.0               ;# um, width plus height
 set core_clock_net [[$block findBTerm core_clk] getNet]
 set gates {}
 foreach inst [$block getInsts] {
@@ -163,10 +166,34 @@ puts "Split [llength $gates] clock gates, adding $copies copies"
 # late. Synthesis gives tx_valid and tx_tag[0] one flop and one inverter, so
 # a port that shares an inverter gets a copy of its own. The flops take the
 # strongest scan flop, whose clock-to-output moves a third as much with its
-# load as that of SDFHx1.
-set egress_flop [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
+# load as that of SDFHx1. The column is placed FIRM in each row's
+# orientation, against the row's endcap, because detailed placement had moved
+# four inverters 6 um off their rows in run route-2, and those outputs then
+# reached their pins 5 to 8 ps late.
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set egress_flop [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
+set egress_port_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set column_end [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] in {LOCKED FIRM} && [[$inst getMaster] getType] ne "BLOCK" } {
+    set box [$inst getBBox]
+    if { [$box xMax] == [$core xMax] } {
+      dict set column_end [$box yMin] [$box xMin]
+    }
+  }
+}
+proc column_place { inst x y } {
+  $inst setPlacementStatus PLACED
+  foreach row [[ord::get_db_block] getRows] {
+    if { [[$row getBBox] yMin] == $y } {
+      $inst setOrient [$row getOrient]
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
 set egress_clock_pins {}
 set egress_outputs {}
 foreach bterm [$block getBTerms] {
@@ -176,18 +203,24 @@ foreach bterm [$block getBTerms] {
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set rows [expr {round(double(([$pin_box yMin] + [$pin_box yMax]) / 2 - [$core yMin]) / $row_height - 0.5)}]
   set y [expr {[$core yMin] + $rows * $row_height}]
-  set x [expr {[$core xMax] - $dbu}]
+  if { ![dict exists $column_end $y] } {
+    error "no endcap found at the east end of the row at [expr {double($y) / $dbu}] um"
+  }
+  set x [dict get $column_end $y]
   set driver [[$bterm getNet] getFirstOutput]
+  [$driver getInst] swapMaster $egress_port_buffer
   while { [is_repeater [$driver getInst]] } {
     set x [expr {$x - [[[$driver getInst] getMaster] getWidth]}]
-    [$driver getInst] setLocation $x $y
+    column_place [$driver getInst] $x $y
     set path_input [[$driver getInst] findITerm A]
     set driver [[$path_input getNet] getFirstOutput]
     if { [is_repeater [$driver getInst]] && [llength [[$driver getNet] getITerms]] > 2 } {
-      set copy [odb::dbInst_create $block [[$driver getInst] getMaster] "[[$driver getInst] getName]_[$bterm getName]"]
+      # Brackets from the port name would not survive a SPEF round trip.
+      set suffix [regsub -all {[][]} [$bterm getName] _]
+      set copy [odb::dbInst_create $block [[$driver getInst] getMaster] "[[$driver getInst] getName]_$suffix"]
       $copy setPlacementStatus PLACED
       [$copy findITerm A] connect [[[$driver getInst] findITerm A] getNet]
-      set net [odb::dbNet_create $block "[[$driver getNet] getName]_[$bterm getName]"]
+      set net [odb::dbNet_create $block "[[$driver getNet] getName]_$suffix"]
       [$copy getFirstOutput] connect $net
       $path_input disconnect
       $path_input connect $net
@@ -198,7 +231,7 @@ foreach bterm [$block getBTerms] {
     error "[$bterm getName] is not driven by a flop"
   }
   [$driver getInst] swapMaster $egress_flop
-  [$driver getInst] setLocation [expr {$x - [$egress_flop getWidth]}] $y
+  column_place [$driver getInst] [expr {$x - [$egress_flop getWidth]}] $y
   lappend egress_clock_pins [[$driver getInst] findITerm CLK]
   lappend egress_outputs [list $driver $path_input]
 }
@@ -218,8 +251,9 @@ foreach driver [lsort -unique [lmap output $egress_outputs { lindex $output 0 }]
   }
   if { [llength $side_loads] > 0 } {
     set location [[$driver getInst] getLocation]
+    set side_x [expr {double([lindex $location 0]) / $dbu - 0.5}]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta_pins $side_loads] \
-      -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+      -location [list $side_x [expr {double([lindex $location 1]) / $dbu}]] \
       -buffer_name egress_side -net_name egress_side_net
   }
 }

@@ -109,8 +109,19 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pin_box [[lindex [[$block findBTerm tx_clk] getBPins] 0] getBBox]
 set rows [expr {round(double(([$pin_box yMin] + [$pin_box yMax]) / 2 - [$core yMin]) / $row_height - 0.5)}]
 set y [expr {[$core yMin] + $rows * $row_height}]
-set x [expr {[$core xMax] - $dbu - [[$port getMaster] getWidth]}]
-$port setLocation $x $y
+set x ""
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [$inst getPlacementStatus] in {LOCKED FIRM} && [$box yMin] == $y && [$box xMax] == [$core xMax] } {
+    set x [$box xMin]
+  }
+}
+if { $x eq "" } {
+  error "no endcap found at the east end of the tx_clk row"
+}
+$port swapMaster [[ord::get_db] findMaster $port_buffer]
+set x [expr {$x - [[$port getMaster] getWidth]}]
+column_place $port $x $y
 set buffers {}
 foreach cell $tx_delay_cells {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_tx_delay_[llength $buffers]]
@@ -120,7 +131,7 @@ foreach cell $tx_delay_cells {
 }
 foreach buffer [lreverse $buffers] {
   set x [expr {$x - [[$buffer getMaster] getWidth]}]
-  $buffer setLocation $x $y
+  column_place $buffer $x $y
 }
 set net [[[$block findInst clkbuf_egress] getFirstOutput] getNet]
 foreach buffer $buffers {
