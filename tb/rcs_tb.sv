@@ -2932,12 +2932,19 @@ module rcs_tb;
   // two clocks after the pin, so it may still take the write and raise its
   // request, and the core then aborts the command it has begun. The write
   // has a mask of 0, so whether it took effect does not matter.
+  // A table read follows on the first edge after the slave leaves reset,
+  // while the core may still be dropping the cut write. It reads account 0,
+  // since TBL_ACCOUNT is 0 after the reset, and its data is not checked.
   task automatic abort_table_write(real offset);
     string         outcome;
+    string         read_outcome;
     ahb_request_t  request;
     ahb_response_t response;
     real           edge_ns;
+    real           release_ns;
+    real           first_ns;
     int            id;
+    int            read_id;
     table_setup(quiet_account, {rnd(0), rnd(0), rnd(0), rnd(0)}, 5'b00000, 1'b1);
     while (ahb_queue.size() > 0 || address_valid || data_valid) @(posedge hclk);
     edge_ns = first_hclk_edge_after($realtime + 2.0 * hclk_period_ns);
@@ -2945,11 +2952,22 @@ module rcs_tb;
     fork post_on_edge(edge_ns, request, id); join_none
     wait_until_ns(edge_ns + offset * hclk_period_ns);
     reset_pulse(4'b1000, CORE_RESET_CYCLES, LANE_RESET_CYCLES, AHB_RESET_CYCLES);
+
+    // Edges 1 and 2 after the pin rises are still in the slave's reset
+    release_ns = $realtime;
+    first_ns = first_hclk_edge_after(release_ns) + 2.0 * hclk_period_ns;
+    post_on_edge(first_ns, ahb_request(1'b1, REG_TBL_CMD, 32'd1), read_id);
     repeat (3) @(posedge hclk);
     while (!ahb_complete(id)) @(posedge hclk);
     response = ahb_responses[id];
     outcome = response.aborted ? "cut" : (response.error ? "ERROR" : "OKAY");
-    note($sformatf("AHB reset %0.1f hclk periods from a table write's address phase: %s", offset, outcome));
+    while (!ahb_complete(read_id)) @(posedge hclk);
+    read_outcome = ahb_responses[read_id].aborted ? "cut" : (ahb_responses[read_id].error ? "ERROR" : "OKAY");
+    if (ahb_responses[read_id].error || ahb_responses[read_id].aborted) begin
+      fail($sformatf("table read on the first hclk edge after an AHB reset: %s", read_outcome));
+    end
+    note($sformatf("AHB reset %0.1f hclk periods from a table write's address phase: %s, table read taken %0.1f ns after the release: %s",
+                   offset, outcome, real'(ahb_responses[read_id].accept_ps) / 1000.0 - release_ns, read_outcome));
     expect_read(REG_CTRL, 32'(ctrl_model), 32'h3, "CTRL after an AHB reset");
     expect_read(REG_TBL_ACCOUNT, 32'd0, 32'h3FF, "TBL_ACCOUNT after an AHB reset");
     expect_read(REG_TBL_MASK, 32'd0, 32'h1F, "TBL_MASK after an AHB reset");
