@@ -120,10 +120,11 @@ specification (Protocol models).
        near 60 ps with fast-threshold cells. The window is derived with OCV.
      - Sign-off port budgets at SS and FF, and the pin-skew table at both
        corners, first at placement.
-     - open: after the project's tree (run route-1, tree stage, placement
-       estimates) every output is 1.5 to 18.8 ps ahead of ``tx_clk`` at SS and
-       FF (clock tables pass); the figures on extracted parasitics come from
-       the routed database
+     - open: on the routed database of run route-3 every output is 1.5 to
+       19.1 ps ahead of ``tx_clk`` at SS and FF (clock tables pass), but
+       sign-off's port budgets miss by 2.3 ps (setup) and 1.5 ps (hold) at SS.
+       The outputs spread over about 13 ps against a window of about 11 ps
+       once OCV and uncertainty are taken (run record route_third)
    * - DR-10
      - A central bank row left 19 um bands for the lanes and put the read-data
        pins up to 150 um from them.
@@ -142,7 +143,9 @@ specification (Protocol models).
        because the kit's model has other ports.
      - Sign-off macros check (LEF, Liberty and model agree on pins), and
        gate-level simulation with the model.
-     - bench passes with the model; the macros check and gate-level runs not run yet
+     - pass: the macros check and the gate-level runs from zeros, ones and
+       three random starts passed in the whole sign-off runs of route-2 and
+       route-3
    * - DR-12
      - The unit table summed to 38,300 cells, not 41,000, and left out the hold
        buffers, which the specification now counts at about 6,900 cells.

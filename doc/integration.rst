@@ -334,9 +334,6 @@ Not covered yet
   mode as well. The driver writes neither.
 - The skew tables come from ``scripts/check_clocks.py`` (``make clocks``), not
   from this driver.
-- On the routed database available so far, the driver fails on the netlist:
-  57 side buffers of the egress column share their names with their output
-  nets. The SPEF then leaves 59 nets partly unannotated when it is read back,
-  those 57 and the two nets of an inverter on the ``tx_tag[0]`` path whose
-  instance name holds brackets. The clock tree script now names the side nets
-  apart, and the views are to be written again from the next route.
+- On the final database of run route-3 the driver passed (8 views). It
+  reported 170 drivers without parasitics, which have not been examined
+  yet, and no net partly without.

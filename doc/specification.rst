@@ -961,3 +961,32 @@ be seen at the ports, so mutants in it are listed as survivors.
 It leaves out the per-order limits other than the enable, more than three
 table-write values, reorder-buffer space, resets and the RTL's own
 pipelining, which the testbench covers.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Four mutants of the sign-off draw survive the bench. Each changes no output
+port in any cycle under the inputs that this specification allows. A copy of
+the bench that drove a switchable mutant copy of the RTL beside the design,
+on the same inputs, saw no output differ in any of the eleven runs, while the
+mutated signal differed inside the design. These are hand arguments checked by
+that simulation, not proofs.
+
+- The reorder buffer's read enable of the low register file stuck at 1. The
+  low word goes only to the egress register, which loads it only when an
+  entry leaves, and the enable was then 1 in the cycle before at the same
+  address. The extra reads never change the array.
+- A term of ``tbl_abort`` stuck at 1, so that the abort follows only the AHB
+  side's run flag. Whenever the two aborts differ, the command sequencer is
+  idle or re-arming, and the first table request after the AHB side leaves
+  reset comes at least a cycle after the mutant's abort has fallen.
+- The lost reset of the dispatch's allocation valid. From the second core
+  reset cycle on, the reorder buffer has no space and nothing allocates, so
+  the value differs in one reset cycle only, which the window, the reorder
+  buffer and the lanes in reset ignore. A core reset of one cycle shows it,
+  and the specified minimum is 80 cycles.
+- One bit of the allocation-time forwarding from a committed entry stuck at
+  0, which is the logic of the previous section. The committed entry's
+  write-back reaches the bank in the cycle of the commit, ahead of the new
+  lane's first read, so the lane reads the same exposure that forwarding
+  would have given.

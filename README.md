@@ -11,66 +11,82 @@ ASAP7 with eight memory macros (four 256x128 account banks and four
 
 ![Routed layout, signal layers M3 to M7](runs/routed.png)
 
-The design is **not signed off**. The full-size RTL passes its testbench and
-is placed on the designed floorplan, where every path between registers meets
-setup at SS, and the project's clock trees meet their insertion and skew
-targets on placement estimates. The first pass
-went through detailed routing to GDS with no router violation (run route-1),
-and its first whole sign-off run failed on the items in `signoff/pending`. Only a `signoff` run that ends in SIGNOFF PASS signs the block off.
+The design is **not signed off**. The full-size RTL is frozen and passes its
+testbench, mutants and coverage. Run route-3 took it from synthesis through
+detailed routing to GDS with no router violation, and its whole sign-off run
+(recorded in `runs/signoff.csv`) passed every check but three: the egress
+outputs miss their window by up to 2.3 ps at SS, 19 flops behind the AHB
+clock gates see up to 70 ps of clock slew at TT, and the static IR drop
+peaks at 5.9% at the register files. Those stand in `signoff/pending`. Only
+a `signoff` run that ends in SIGNOFF PASS signs the block off.
+
+## RTL freeze
+
+The RTL is frozen at commit 8f6bb7f. Its synthesis gives 8,199.8 um2 of
+standard cells, and with the macros' 6,741.5 um2 a 3:2 core at 54% starting
+utilization comes to 204.12 x 136.08 um (63 and 94.5 steps of 2.16 um, 53.8%),
+in a die of 208.44 x 140.40 um. The specification (Floorplan, RTL freeze)
+gives the derivation, and `flow/floorplan.tcl` uses that outline. One change
+followed the freeze, for a failing test: commit 3ca6e7f arms the RTL
+assertions only after a reset, since from a random start they judged state
+that no reset had touched. It adds only flops that the assertions read.
 
 ## Targets and results
 
+Figures from run route-3 come from the flow of commit 467ae8b with the RTL of
+commit 3ca6e7f and its whole sign-off run.
+
 | target | limit | result | run, commit |
 |---|---|---|---|
-| throughput, both lanes at full rate | 416 orders per 1,000 cycles or more | 416.62 | bench `workload`, ca33387 |
-| latency, last ingress beat to second egress beat | 24 core cycles or less | 21.5 | bench `latency`, ca33387 |
-| bench runs | all pass | 11 of 11 | `make function`, ca33387 |
-| mutants, overall and control logic | 85% and 70% | 93% (28 of 30) and 90% (18 of 20) | `make function`, ca33387 |
-| coverage of lines and branches | 90% each | 99.3% and 99.0% | `signoff --only coverage`, ca33387 |
+| throughput, both lanes at full rate | 416 orders per 1,000 cycles or more | 416.62 | bench `workload`, route-3 |
+| latency, last ingress beat to second egress beat | 24 core cycles or less | 21.5 | bench `latency`, route-3 |
+| bench runs | all pass | 11 of 11, and on both netlists from zeros, ones and three random starts | `signoff run`, route-3 |
+| mutants, overall and control logic | 85% and 70% | 93% (28 of 30) and 90% (18 of 20) | `signoff run`, route-3 |
+| coverage of lines and branches | 90% each | 99.6% and 99.4% | `signoff run`, route-3 |
 | protocol models | no error | no error in 5,859,260 (messages) and 7,645,218 (pipeline) states | `make model`, 11d3d19 |
-| setup at SS after placement, between registers | about -53 ps or better | +27.7 ps | place-6, 2379588 |
-| setup at SS after placement, egress outputs | judged after the clock tree | -156.0 ps with an ideal `tx_clk` (TNS -9.3 ns) | place-6, 2379588 |
-| hold at FF after placement (repaired after the tree) | met | -10.6 ps | place-6, 2379588 |
-| placed cells at `N_LANES` = 4 | about 50,000 (estimate) | 60,478, plus 4,556 taps | place-6, 2379588 |
-| outline | 3:2 at 54% starting utilization | core 204.12 x 136.08 um at 54.1% | place-6, 2379588 |
-| SLVT share of cells | 32% or less | 0% of 68,875 cells after the tree | route-1 after the tree, 2379588 |
-| rx clock insertion, skew and data spread, SS | 150 ps, 20 ps, 60 ps | rxa 58.5, 1.4, 13.0 ps; rxb 90.5, 2.4, 10.9 ps (placement estimates) | route-1 after the tree, 2379588 |
-| egress pin skew to tx_clk, SS and FF | 40 ps | every output 1.5 to 18.8 ps ahead of `tx_clk` (placement estimates) | route-1 after the tree, 2379588 |
-| core_clk insertion and skew, SS and FF | 350 ps, 80 ps | 330.1 and 60.5 ps at SS, 203.7 and 44.1 ps at FF (placement estimates) | route-1 after the tree, 2379588 |
-| setup at SS after routing | met | -296.2 ps, 994 endpoints (TNS -42.4 ns) | `signoff run`, route-1 |
-| hold at FF after routing | met | -55.7 ps, 54 endpoints | `signoff run`, route-1 |
-| egress output budget at SS | met | -3.1 ps, 18 of 177 endpoints | `signoff run`, route-1 |
-| core_clk insertion and skew after routing, SS and FF | 350 ps, 80 ps | 399.1 and 129.4 ps at SS, 271.5 and 111.7 ps at FF | `make clocks`, route-1 |
-| rx insertion, skew and data spread after routing, SS | 150 ps, 20 ps, 60 ps | rxa 54.2, 3.3, 11.2 ps; rxb 77.3, 5.6, 11.2 ps | `make clocks`, route-1 |
-| egress pin skew to tx_clk after routing, SS and FF | 40 ps | every output 0.9 to 17.3 ps ahead | `make clocks`, route-1 |
-| router violations and DRC | none | 0 and 201 (M6.W.2, power via pads) | `signoff run`, route-1 |
-| LVS | clean | pass | `signoff run`, route-1 |
-| static IR drop per rail | 3% or less | not measured (sign-off could not read the final netlist) | route-1 |
+| outline | 3:2 at 54% starting utilization | core 204.12 x 136.08 um at 53.8% | route-3 |
+| setup at SS after routing, between registers | met | met | `signoff run`, route-3 |
+| hold at FF after routing | met | +7.3 ps | `signoff run`, route-3 |
+| egress output budget at SS | met | setup -2.3 ps (2 of 177 endpoints), hold -1.5 ps (12) | `signoff run`, route-3 |
+| egress pin skew to tx_clk, SS and FF | 40 ps | every output 1.5 to 19.1 ps ahead | `make clocks`, route-3 |
+| core_clk insertion and skew, SS | 350 ps, 80 ps | 336.4 and 59.0 ps | `make clocks`, route-3 |
+| core_clk insertion and skew, FF | 350 ps, 80 ps | 216.7 and 49.4 ps | `make clocks`, route-3 |
+| rx insertion, skew and data spread, SS | 150 ps, 20 ps, 60 ps | rxa 54.0, 4.0, 3.9 ps; rxb 70.8, 5.1, 13.2 ps | `make clocks`, route-3 |
+| clock slew at TT | 60 ps | 70.1 ps on 19 of 9,625 flops | `signoff run`, route-3 |
+| data slew | within Liberty and SDC limits | met | `signoff run`, route-3 |
+| SLVT share of cells | 32% or less | 14.9% of 69,692 cells | `make clocks`, route-3 |
+| utilization after routing | reported | 60.7% (10,122 um2 of cells) | `make clocks`, route-3 |
+| scan shift through every chain | pass | 11 chains, 9,625 flops, pass | `make scan`, route-3 |
+| four-state run after reset | no unknown control output | pass | `make xprop`, route-3 |
+| router violations and DRC | none | 0 and 0 | `signoff run`, route-3 |
+| LVS | clean | pass | `signoff run`, route-3 |
+| static IR drop per rail | 3% or less | 5.85% (VDD) and 5.14% (VSS), estimate | `signoff run`, route-3 |
+| power at TT | reported | 53.6 mW, of which macros 38.7 mW, estimate | `signoff run`, route-3 |
+| cells | about 50,000 (estimate), at most 100,000 | 61,971 synthesized, 69,692 after routing | `signoff run`, route-3 |
 
-Synthesis maps the large modules one at a time and then flattens them
-(`runs/synth_hierarchy.rst`); flat mapping had left setup at -308.8 ps
-(place-3).
-
-Timing figures that involve the SRAM macros rest on their typical-only views
-with a 10% derate and are estimates. The worst placed paths between registers
-are the window's commit compare and the merge's order register; the run
-records in `runs/` give them.
+Timing, power and IR figures that involve the SRAM macros rest on their
+typical-only views (timing with a 10% derate) and are estimates. The run
+records in `runs/` (route_first, route_second, route_third) give the tool's
+lines and the causes.
 
 Open items stand in `signoff/pending`, one row each with its figure. These
 are known and not yet settled:
 
-- Four mutants survive the bench (ca33387). Two are argued to change no
-  output: the lost reset of dispatch's `alloc_valid`, which only a reset of
-  one cycle could show, and the allocation-time forwarding from a committed
-  entry, whose write-back reaches the bank before the new lane can read it.
-  Two in the control draw (the ROB's `read_low` stuck at 1 and a term of
-  `tbl_abort` stuck at 1) have not been analysed.
-- In `rcs_ingress`, `issue_upper` can never be 1 in the heartbeat hold state,
-  so that branch is dead logic; it is to be removed before the RTL freeze.
-- The repair after the clock tree inserted 7,444 hold buffers, most of them on
+- The egress column spreads over about 13 ps at SS against a window of about
+  11 ps: the leaf net along the column gives about 7 ps, and `tx_tag[0]` and
+  `tx_valid` share one flop, which drives two inverters and is about 5 ps
+  late.
+- The AHB data-register clock gates on `hclk` are not split like the
+  `core_clk` gates, and their 19 flops see up to 70 ps of clock slew at TT.
+- The IR drop peaks at the register files. The power run charges them 4.8 to
+  5.2 mW each from their Liberty views, where the requirements assume 0.8 mW,
+  and the macro grid gives each of them at most one pair of M5 straps.
+- Four mutants survive the bench. Each changes no output under legal inputs
+  (specification, Surviving mutants); these are hand arguments checked by a
+  paired simulation, not proofs.
+- The repair after the clock tree inserted 7,333 hold buffers, most of them on
   scan paths between leaves of different latency.
-- The egress window has about 20 ps of margin at SS on placement estimates;
-  the extracted figures come with the routed run.
+- The hand-off views have no TT model and no shift-mode constraints.
 
 ## Layout of the repository
 
@@ -82,7 +98,7 @@ are known and not yet settled:
 | `model/` | Murphi models of the messages and the commit pipeline, and the Python reference model |
 | `constraints/` | SDC for the functional and shift modes, and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration and the hook scripts (floorplan, macros, pins, power grid, taps, scan) |
-| `scripts/` | stage runner, floorplan check, layout picture and the project's own checks (four-state run, scan shift, clock and skew tables) |
+| `scripts/` | stage runner, floorplan check, layout pictures, the hand-off views driver and the project's own checks (four-state run, scan shift, clock and skew tables) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface specification, unit interfaces, integration notes, design review |
 | `runs/` | run table, run records and the layout picture |
@@ -104,6 +120,7 @@ Verilog, Python 3, and rumur (Debian package) for `make model`.
 | `make place` | the flow through placement; a stage reruns only when the content of its inputs changes |
 | `make gds` | the flow to GDS |
 | `make checks` | the project's own checks on the final design: the four-state run (`make xprop`), the scan shift through every chain (`make scan`) and the clock and skew tables at SS and FF (`make clocks`) |
-| `make signoff` | from a clean checkout: the flow to GDS, a whole sign-off run and the own checks |
+| `make views` | the hand-off views (abstract, Liberty at SS and FF, netlist, SPEF, SDC, GDS) from the final database |
+| `make signoff` | from a clean checkout: the flow to GDS, a whole sign-off run, the own checks and the hand-off views |
 
 `build/` holds every result and may be a link to a cache folder.
