@@ -85,3 +85,10 @@ min = 416
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 24
+
+# OUTLINE, fixed at RTL freeze: die 208.44 x 140.40 um around a 3:2 core of
+# 204.12 x 136.08 um at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 29250
+max = 29280
