@@ -9,7 +9,7 @@ export RCS_FLOW_DIR = $(PROJECT_DIR)/flow
 # design.json is the one list of RTL files, shared with sign-off.
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/, \
   $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/implementation.sdc
 
 export SYNTH_HDL_FRONTEND = slang
 
