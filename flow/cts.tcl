@@ -319,12 +319,9 @@ foreach group [split_group $free_clock_pins $group_size $group_span] {
 puts "Grouped [llength $free_clock_pins] free-running flops under $index leaf buffers"
 
 # CORE_CLK TRUNK
-# The south pin drives a trunk to the die's centre, where the tree starts
-# from one root buffer.
-set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-clock_buffer clkbuf_core_root BUFx16f_ASAP7_75t_L [list $centre_x $centre_y] -net [$core_clock_net getName]
+# The tree builder's own root buffer drives the trunk from the south pin. A
+# buffer of the project's at the centre, ahead of it, added 34 ps at SS to
+# every sink in run route-4 and drove nothing but that root.
 
 # FORWARDED CLOCK
 # The tx_clk port buffer is taken off the clock until the tree is built. Left

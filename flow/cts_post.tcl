@@ -5,6 +5,209 @@ proc is_flop { inst } {
   return [regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]
 }
 
+# BANK CROSSINGS
+# Clock nets route on M5 to M7, and over a macro M6 is the only horizontal
+# layer, cut by the macro straps' via stacks. A tree net whose driver and load
+# sit on either side of a bank therefore detours below it. In run route-4 one
+# such net, from a buffer pushed off bank 3 to its east edge, clocked 73 flops
+# in the channel west of the bank 50 ps late. Each load of the core_clk tree
+# that its driver reaches only across a macro moves to the nearest driver of
+# the same depth on its own side.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend ::macro_boxes [$inst getBBox]
+  }
+}
+
+proc crosses_macro { y x1 x2 } {
+  foreach box $::macro_boxes {
+    if { $y > [$box yMin] && $y < [$box yMax] && min($x1, $x2) < [$box xMin] && max($x1, $x2) > [$box xMax] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc across { first second } {
+  lassign [centre $first] x1 y1
+  lassign [centre $second] x2 y2
+  return [expr {[crosses_macro $y1 $x1 $x2] && [crosses_macro $y2 $x1 $x2]}]
+}
+
+set depth_of [dict create]
+set drivers_at [dict create]
+set nets [list [[$block findBTerm core_clk] getNet]]
+set depth 0
+while { [llength $nets] > 0 } {
+  incr depth
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      dict set depth_of [$inst getName] $depth
+      if { [string match clkbuf_* [$inst getName]] && [$inst getSourceType] eq "TIMING" } {
+        dict lappend drivers_at $depth $inst
+        lappend next [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  set nets $next
+}
+
+# A load moves at most 25 um, and no driver takes more loads than the most
+# that the tree builder gave any driver of its depth. Loads with no such
+# driver on their side get a copy of their driver, at their centre, driven
+# from the nearest driver on their side one level up within 60 um, or else
+# two levels up within 100 um through a second copy halfway along the wire,
+# so that every sink keeps its depth.
+set reach [expr {25 * $dbu}]
+set moved 0
+set copied 0
+set left 0
+for { set depth 2 } { [dict exists $drivers_at $depth] } { incr depth } {
+  set drivers [dict get $drivers_at $depth]
+  set fanout [dict create]
+  set fanout_limit 0
+  foreach driver [concat [dict get $drivers_at [expr {$depth - 1}]] $drivers] {
+    set count [llength [[[$driver getFirstOutput] getNet] getITerms]]
+    dict set fanout $driver $count
+    set fanout_limit [expr {max($fanout_limit, $count)}]
+  }
+  set orphans {}
+  foreach driver $drivers {
+    foreach iterm [[[$driver getFirstOutput] getNet] getITerms] {
+      if { ![$iterm isInputSignal] || ![across $driver [$iterm getInst]] } {
+        continue
+      }
+      set load [$iterm getInst]
+      lassign [centre $load] load_x load_y
+      set best ""
+      set best_distance 0
+      foreach other $drivers {
+        if { $other eq $driver || [across $other $load] || [dict get $fanout $other] >= $fanout_limit } {
+          continue
+        }
+        lassign [centre $other] x y
+        set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
+        if { $best eq "" || $distance < $best_distance } {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if { $best eq "" || $best_distance > $reach } {
+        lappend orphans [list $iterm $driver]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$best getFirstOutput] getNet]
+      dict incr fanout $best
+      dict incr fanout $driver -1
+      puts [format "Bank crossing: %s from %s to %s, %.1f um away" [$load getName] [$driver getName] \
+        [$best getName] [expr {double($best_distance) / $dbu}]]
+      incr moved
+    }
+  }
+
+  while { [llength $orphans] > 0 } {
+    lassign [lindex $orphans 0] first driver
+    set group {}
+    set rest {}
+    foreach orphan $orphans {
+      lassign $orphan iterm other
+      if { $other eq $driver && ![across [$first getInst] [$iterm getInst]] } {
+        lappend group $iterm
+      } else {
+        lappend rest $orphan
+      }
+    }
+    set orphans $rest
+    lassign [centre_of $group] group_x group_y
+    set group_x [expr {round($group_x * $dbu)}]
+    set group_y [expr {round($group_y * $dbu)}]
+    set parent ""
+    foreach {up limit} [list 1 [expr {60 * $dbu}] 2 [expr {100 * $dbu}]] {
+      if { $depth - $up < 1 } {
+        break
+      }
+      set best_distance 0
+      foreach other [dict get $drivers_at [expr {$depth - $up}]] {
+        lassign [centre $other] x y
+        if { [crosses_macro $y $x $group_x] && [crosses_macro $group_y $x $group_x] } {
+          continue
+        }
+        if { [dict exists $fanout $other] && [dict get $fanout $other] >= $fanout_limit } {
+          continue
+        }
+        set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+        if { $distance <= $limit && ($parent eq "" || $distance < $best_distance) } {
+          set parent $other
+          set best_distance $distance
+        }
+      }
+      if { $parent ne "" } {
+        break
+      }
+    }
+    if { $parent eq "" } {
+      incr left [llength $group]
+      continue
+    }
+    set source [[$parent getFirstOutput] getNet]
+    if { $up == 2 } {
+      lassign [centre $parent] x y
+      set half [expr {(abs($x - $group_x) + abs($y - $group_y)) / 2}]
+      if { ![crosses_macro $y $x $group_x] } {
+        if { $half > abs($x - $group_x) } {
+          set middle [list $group_x [expr {$y + ($group_y > $y ? 1 : -1) * ($half - abs($x - $group_x))}]]
+        } else {
+          set middle [list [expr {$x + ($group_x > $x ? $half : -$half)}] $y]
+        }
+      } elseif { $half > abs($y - $group_y) } {
+        set middle [list [expr {$x + ($group_x > $x ? 1 : -1) * ($half - abs($y - $group_y))}] $group_y]
+      } else {
+        set middle [list $x [expr {$y + ($group_y > $y ? $half : -$half)}]]
+      }
+      set name "clkbuf_bank_${copied}_feed"
+      set feed [odb::dbInst_create $block [$driver getMaster] $name]
+      $feed setSourceType TIMING
+      $feed setLocation {*}$middle
+      $feed setPlacementStatus PLACED
+      [$feed findITerm A] connect $source
+      set source [odb::dbNet_create $block [regsub {^clkbuf} $name clknet]]
+      $source setSigType CLOCK
+      [$feed getFirstOutput] connect $source
+    }
+    set name "clkbuf_bank_$copied"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    $copy setSourceType TIMING
+    $copy setLocation $group_x $group_y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $source
+    set net [odb::dbNet_create $block [regsub {^clkbuf} $name clknet]]
+    $net setSigType CLOCK
+    [$copy getFirstOutput] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict incr fanout $parent
+    dict lappend drivers_at $depth $copy
+    puts [format "Bank crossing: %d loads of %s on %s, driven from %s %.1f um away" [llength $group] \
+      [$driver getName] $name [$parent getName] [expr {double($best_distance) / $dbu}]]
+    incr copied
+  }
+}
+puts "Bank crossings: $moved loads moved, $copied driver copies, $left loads left across"
+
 # REGISTER LEAVES
 # A leaf is a buffer that drives flops. Leaves behind a clock gate are left
 # out, since a macro must see the free-running clock, and so are the capture
@@ -183,6 +386,9 @@ set_placement_padding -global \
 detailed_placement
 estimate_parasitics -placement
 
+# SCAN CHAIN ORDER
+source $::env(RCS_FLOW_DIR)/scan_reorder.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival at the registers, which only
 # exists now. The flow's SDC_FILE is gone by this stage.
@@ -201,6 +407,88 @@ repair_design_helper
 repair_timing_helper
 unset_disable_timing [get_cells $egress_port_buffers]
 detailed_placement
+
+# CLOCK GATE STACKS
+# ICGx8DC carries its own V1 cuts, and where a gate was stacked between two
+# others, with no free M3 track above its clock pin, the router twice reached
+# that pin on M1 beside the cell's cut and broke the deck's V1 corner spacing
+# (V1.S.2, run route-4), which the router does not check. A gate that has
+# gates above and below it moves along its row until one side is clear, and
+# every gate is then fixed in place for the later stages. The legalizer may
+# push a moved gate back between two others, so this repeats, and a gate
+# that moved before goes the other way, one gate width further every second
+# time.
+proc sandwiched_gates { gates row_height } {
+  set rows [dict create]
+  foreach gate $gates {
+    dict lappend rows [[$gate getBBox] yMin] $gate
+  }
+  set sandwiched {}
+  foreach gate $gates {
+    set box [$gate getBBox]
+    set sides {}
+    foreach offset [list $row_height -$row_height] {
+      set row [expr {[$box yMin] + $offset}]
+      set side {}
+      if { [dict exists $rows $row] } {
+        foreach other [dict get $rows $row] {
+          set other_box [$other getBBox]
+          if { [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] } {
+            lappend side [list [$other_box xMin] [$other_box xMax]]
+          }
+        }
+      }
+      lappend sides $side
+    }
+    if { [llength [lindex $sides 0]] > 0 && [llength [lindex $sides 1]] > 0 } {
+      lappend sandwiched [list $gate [concat {*}$sides]]
+    }
+  }
+  return $sandwiched
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set gates {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "ICGx8DC_ASAP7_75t_R" } {
+    lappend gates $inst
+  }
+}
+set moves [dict create]
+for { set round 0 } { $round < 12 } { incr round } {
+  set sandwiched [sandwiched_gates $gates $row_height]
+  puts "Clock gate stacks: [llength $sandwiched] gates between two others in round $round"
+  if { [llength $sandwiched] == 0 } {
+    break
+  }
+  foreach entry $sandwiched {
+    lassign $entry gate spans
+    set box [$gate getBBox]
+    set width [$box getDX]
+    set lowest [tcl::mathfunc::min {*}[lmap span $spans { lindex $span 0 }]]
+    set highest [tcl::mathfunc::max {*}[lmap span $spans { lindex $span 1 }]]
+    set count [expr {[dict exists $moves $gate] ? [dict get $moves $gate] : 0}]
+    dict incr moves $gate
+    set steps [expr {1 + $count / 2}]
+    set right [expr {$highest - [$box xMin] + ($steps - 1) * $width}]
+    set left [expr {[$box xMax] - $lowest + ($steps - 1) * $width}]
+    set toward_right [expr {($right <= $left) != ($count % 2 == 1)}]
+    if { ($toward_right || [$box xMin] - $left < [$core xMin]) && [$box xMin] + $right + $width <= [$core xMax] } {
+      set x [expr {[$box xMin] + $right}]
+    } else {
+      set x [expr {[$box xMin] - $left}]
+    }
+    set x [expr {[$core xMin] + int(round(double($x - [$core xMin]) / $site_width)) * $site_width}]
+    $gate setLocation $x [$box yMin]
+  }
+  detailed_placement
+}
+if { [llength $sandwiched] > 0 } {
+  error "[llength $sandwiched] clock gates are still stacked between two others"
+}
+foreach gate $gates {
+  $gate setPlacementStatus FIRM
+}
 check_placement -verbose
 estimate_parasitics -placement
 global_connect
