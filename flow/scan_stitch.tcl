@@ -274,6 +274,28 @@ if { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1 } {
   error "core chains are not balanced: $lengths"
 }
 
+# BUFFERS LEFT WITHOUT LOADS
+# Timing-driven placement buffers some flop outputs whose only other load was
+# the flop's own SI, and stitching takes that SI away. Run route-3 kept three
+# such buffers that drove nothing.
+set removed 0
+set previous -1
+while { $removed != $previous } {
+  set previous $removed
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    if { $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+puts "Scan stitch: $removed buffers without loads removed"
+
 # PORT BUFFERS
 # The flow buffers its ports before this hook runs, so the scan ports get
 # their buffers here: each scan input drives its chain's first flop through

@@ -18,7 +18,7 @@ STAGES = [
     ("place", ["do-place"], "3_place.odb",
      ["flow/place*", "flow/scan_stitch*"]),
     ("cts", ["do-cts"], "4_cts.odb",
-     ["flow/cts*", "flow/clock*"]),
+     ["flow/cts*", "flow/clock*", "flow/scan_reorder*"]),
     ("grt", ["do-5_1_grt"], "5_1_grt.odb",
      ["flow/route*", "flow/grt*"]),
     ("route", ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "5_route.odb",
