@@ -4,10 +4,11 @@ CORES ?= 8
 RESULTS := build/flow/results/asap7/rcs/base
 MODELS := $(wildcard model/*.m)
 
-.PHONY: help model check-cases bench function place early check-floorplan ci gds views xprop scan clocks checks signoff clean
+.PHONY: help model formal check-cases bench function coverage place early check-floorplan ci gds views xprop scan clocks checks signoff clean
 
 help:
 	@echo "make model            Murphi models (outside CI)"
+	@echo "make formal           equivalence proofs of surviving mutants (outside CI)"
 	@echo "make bench            design and bench checks on the RTL"
 	@echo "make place            flow through placement"
 	@echo "make ci               what CI runs"
@@ -27,6 +28,19 @@ build/model/%.done: model/%.m
 	grep -q "No error found" build/model/$*.log
 	touch $@
 
+# MUTANT PROOFS
+# Each proof passes, and its broken task, a mutant that is not equivalent,
+# must end in FAIL (sby returns 2) and not in an error or a time-out.
+PROOFS := $(wildcard formal/*.sby)
+
+formal: $(PROOFS:formal/%.sby=build/formal/%.done)
+
+build/formal/%.done: formal/%.sby $(wildcard formal/*.sv) $(wildcard rtl/*.sv)
+	mkdir -p build/formal/$*
+	cd formal && timeout 1800 sby -f $*.sby proof -d ../build/formal/$*/proof
+	cd formal && timeout 600 sby -f $*.sby broken -d ../build/formal/$*/broken; test $$? -eq 2
+	touch $@
+
 # FUNCTION
 check-cases:
 	$(PYTHON) tests/check_cases.py
@@ -36,6 +50,11 @@ bench:
 
 function:
 	signoff run signoff/rcs.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# Coverage is judged from the RTL freeze on. It has its own output folder so
+# that it runs beside function under make -j.
+coverage:
+	signoff run signoff/rcs.toml --only lock,design,coverage --out build/signoff/coverage
 
 # FLOW
 place:
@@ -63,10 +82,10 @@ scan: gds
 clocks: gds
 	$(PYTHON) scripts/check_clocks.py $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --out build/clock_tables/tables.rst
 
-checks: xprop scan clocks
+checks: xprop scan clocks formal
 
 # CI
-ci: check-cases function early check-floorplan
+ci: check-cases function coverage early check-floorplan
 
 # SIGN-OFF
 # The own checks run even when sign-off is open, and a miss in either fails.
