@@ -18,6 +18,7 @@ CORE_INSERTION = 350.0
 CORE_SKEW = 80.0
 SLVT_SHARE = 32.0
 MACRO_CLOCK_PINS = 10
+BUDGET_SINKS = ["earliest", "median", "latest", "macro"]
 
 CORNERS = [("SS", "slow", "SLOW_LIB_FILES"), ("FF", "fast", "FAST_LIB_FILES")]
 LANES = ["rxa", "rxb"]
@@ -110,7 +111,8 @@ def run_corner(args, label, name, libraries, settings):
 
 
 def parse(label, lines):
-    corner = {"capture": {lane: {} for lane in LANES}, "egress": {}, "flops": [], "macros": [], "trees": {}}
+    corner = {"capture": {lane: {} for lane in LANES}, "egress": {}, "flops": [], "macros": [], "trees": {},
+              "budget": {}}
     capture_lines = {lane: 0 for lane in LANES}
     for line in lines:
         fields = line.split()
@@ -131,6 +133,10 @@ def parse(label, lines):
                 corner["flops"].append((fields[1], number(fields[2])))
             elif kind == "macro":
                 corner["macros"].append((fields[1], number(fields[2])))
+            elif kind == "budget":
+                corner["budget"][fields[1]] = {"sink": fields[2], "arrival": number(fields[3]), "cells": []}
+            elif kind == "level":
+                corner["budget"][fields[1]]["cells"].append((fields[2], fields[3], number(fields[4]), number(fields[5])))
             elif kind == "cells":
                 corner["cells"] = [int(field) for field in fields[1:5]]
             elif kind == "area":
@@ -150,6 +156,9 @@ def parse(label, lines):
         problem("%s: no flop on core_clk" % label)
     if len(corner["macros"]) != MACRO_CLOCK_PINS:
         problem("%s: %d macro clock pins on core_clk, expected %d" % (label, len(corner["macros"]), MACRO_CLOCK_PINS))
+    for sink in BUDGET_SINKS:
+        if sink not in corner["budget"] or not corner["budget"][sink]["cells"]:
+            problem("%s: no latency budget for the %s core_clk sink" % (label, sink))
     for key in ("parasitics", "cells", "area"):
         if key not in corner:
             problem("%s: no %s line" % (label, key))
@@ -312,6 +321,29 @@ def main():
                             % (CORE_INSERTION, CORE_SKEW, MACRO_CLOCK_PINS) +
                             table(["corner", "flops", "macro pins", "earliest", "latest", "insertion result",
                                    "skew", "skew result"], core_rows)))
+
+    # LATENCY BUDGET
+    # A tree cell is a buffer that the tree builder or the bank-crossing step
+    # placed; the last cell is the gate copy or leaf buffer that drives the sink.
+    budget_rows = []
+    for label, _, _ in CORNERS:
+        for sink in BUDGET_SINKS:
+            entry = corners[label]["budget"][sink]
+            cells = entry["cells"]
+            trunk = cells[0][2]
+            root = (cells[1][2] if len(cells) > 1 else entry["arrival"]) - cells[0][2]
+            tree = (cells[-1][2] - cells[1][2]) if len(cells) > 2 else 0.0
+            last = cells[-1][3] - cells[-1][2]
+            leaf_net = entry["arrival"] - cells[-1][3]
+            budget_rows.append([label, sink, entry["sink"], "%.1f" % trunk, "%.1f" % root,
+                                "%.1f (%d)" % (tree, max(len(cells) - 2, 0)), "%.1f (%s)" % (last, cells[-1][1]),
+                                "%.1f" % leaf_net, "%.1f" % entry["arrival"]])
+    document.append(section("core_clk latency budget by level",
+                            "Port and trunk run from the core_clk pin to the tree's root buffer, root is that buffer "
+                            "and its net, tree is every further buffer with its net (their count in brackets), last "
+                            "cell is the gate copy or leaf buffer that drives the sink, and leaf net its wire.\n\n" +
+                            table(["corner", "sink", "pin", "port and trunk", "root", "tree", "last cell", "leaf net",
+                                   "insertion"], budget_rows)))
 
     # CELLS AND UTILIZATION
     slvt, lvt, rvt, other = corners["SS"]["cells"]

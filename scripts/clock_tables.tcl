@@ -143,6 +143,61 @@ foreach macro $macros {
   }
 }
 
+# LATENCY BUDGET
+# The clock path of the earliest, median and latest flop and of the latest
+# macro pin, cell by cell from the port.
+proc clock_input { inst } {
+  foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+    if { [regexp {/(A|CLK)$} [get_full_name $pin]] } {
+      return $pin
+    }
+  }
+  return ""
+}
+
+set sinks {}
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  if { [get_full_name [get_cells -of_objects $pin]] ni $macros } {
+    lappend sinks [list $pin [clock_arrival $pin]]
+  }
+}
+set sinks [lsort -real -index 1 $sinks]
+set macro_pins {}
+foreach macro $macros {
+  foreach pin [get_pins -quiet "$macro/*"] {
+    if { "core_clk" in [lmap clock [get_property $pin clocks] { get_name $clock }] } {
+      lappend macro_pins [list $pin [clock_arrival $pin]]
+    }
+  }
+}
+set macro_pins [lsort -real -index 1 $macro_pins]
+if { [llength $sinks] > 0 && [llength $macro_pins] > 0 } {
+  set picks [list earliest [lindex $sinks 0] median [lindex $sinks [expr {[llength $sinks] / 2}]] \
+    latest [lindex $sinks end] macro [lindex $macro_pins end]]
+  foreach {label sink} $picks {
+    lassign $sink pin arrival
+    puts $out [format "budget %s %s %.2f" $label [get_full_name $pin] [expr {$arrival - $core_start}]]
+    set path {}
+    while { 1 } {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if { $driver eq "" } {
+        break
+      }
+      set inst [get_cells -of_objects $driver]
+      set input [clock_input $inst]
+      if { $input eq "" } {
+        break
+      }
+      lappend path [format "level %s %s %s %.2f %.2f" $label [get_full_name $inst] [get_property $inst ref_name] \
+        [expr {[late_arrival $input rise] - $core_start}] [expr {[late_arrival $driver rise] - $core_start}]]
+      set pin $input
+    }
+    foreach line [lreverse $path] {
+      puts $out $line
+    }
+  }
+}
+
 # CELLS AND AREA
 # Taps, fillers and decaps carry no function and are left out of both figures.
 set dbu [$block getDbUnitsPerMicron]
