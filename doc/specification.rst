@@ -482,7 +482,12 @@ The block has two modes, ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1
 and every clock runs at 10 ns (100 MHz). ASAP7's scan flop (SDFH) has no reset
 and only an inverted output, which suits the synchronous resets. Synthesis
 keeps DFFHQx4, which has no scan version, out of the netlist, and our own odb
-script swaps the flops to SDFH and stitches the chains by location.
+script swaps the flops to SDFH and stitches the chains by location. Once the
+clock tree is built, each chain is ordered again by clock leaf: it visits the
+leaves under one tree buffer together and runs through the flops of one leaf
+before the next, so that few shift paths join leaves of different latency.
+The core flops may change chain, and the core chains stay within one flop of
+each other.
 
 There are 11 chains, and none mixes clocks, so no lockup latches are needed.
 
@@ -508,6 +513,15 @@ There are 11 chains, and none mixes clocks, so no lockup latches are needed.
 
 No chain ends on the first stage of a synchronizer. The test enable of every
 clock gate is ``scan_en``.
+
+``scan_en`` is held at 0 in ``func`` and changes only between shift and
+capture in the test modes, where each cycle is 10 ns and the tester takes 3 ns
+of it. A change therefore has at least 7 ns to settle before the next edge.
+The flow's own constraints (``constraints/implementation.sdc``) check its
+setup over six ``core_clk`` cycles (6.4 ns) and its hold on the usual edge,
+so that repair still fixes shift hold. Both sign-off modes hold ``scan_en`` by
+case analysis, so this multicycle path exists in the flow only, and the
+argument above is its proof.
 
 Ports
 -----
@@ -673,25 +687,31 @@ crossed by M5 straps in a macro grid.
      - 0.288
      - 5.4
      - straps to the rails
-   * - M5 over macros
+   * - M5 over banks
      - 0.504
      - 10.8
-     - macro grid, one pair over a register file and two over a bank
+     - macro grid, two pairs over a bank
+   * - M5 over register files
+     - 0.504
+     - 4.32
+     - macro grid, two pairs over a file, stacks of 14 cut rows to M8
    * - M8
      - 1.6
      - 10.8
      - mesh
    * - M9
-     - 1.6
+     - 1.7
      - 5.4
      - mesh, fed at the bumps
 
-M9 has twice the straps of M8, because it is the thinnest metal of the mesh
-and carries each bump's current away from its feed point. The macro straps
-are four times the width of the core's M5 straps. At 0.12 um they gave most of
-the drop at the register files in run route-3, 2.8 points of the supply
-between a file and the cells beside it. Neither change moves a via stack
-between M5 and M8, so the signal layers keep their capacity.
+A register file draws about 6 mW in the sign-off power run on half the width
+of a bank. With one strap pair and one stack of 7 cut rows for each net, the
+worst drop in run route-4 was 4.2% at a register file, 40% of it on the
+macro's M4 rails between its centre and the strap and 29% in the via stack.
+The second pair halves the rail length, the stacks of 14 rows halve the via
+resistance, and M9 is as wide as its 1 um spacing rule allows. Rebuilt on the
+route-4 database, this grid read 2.26% on VDD and 2.06% on VSS (estimate). The
+taller stacks cover about 17 M6 tracks over each file, against 8.
 
 For static IR drop the supplies enter at the chip's bumps over the block, as
 feed points on the M9 straps. We plan with each rail's bumps on a 50 um pitch
@@ -705,9 +725,9 @@ register file, 8 mW in all (estimate).
 Clock trees
 -----------
 
-- ``core_clk`` runs from its south pin as a trunk on M5 to M7 to the centre of
-  the block, and then as a tree to the flops, the clock gates and the 10 macro
-  clock pins. The macros hang on the register tree, so that they are balanced
+- ``core_clk`` runs from its south pin as a trunk on M5 to M7 to the tree's
+  root buffer at the centre of the block, and then as a tree to the flops, the
+  clock gates and the 10 macro clock pins. The macros hang on the register tree, so that they are balanced
   with their flops. Clock wires use M5 and above, and are estimated with
   ``set_wire_rc -clock``. The targets are 350 ps insertion and 80 ps skew over
   every flop and macro clock pin.
@@ -723,6 +743,17 @@ Clock trees
 - Every clock gate on ``core_clk`` and ``hclk`` is split into copies, each at
   the centre of a group of at most 20 flops within 45 um (width plus height),
   and the tree ends at the gates.
+- No net of the ``core_clk`` tree may cross a macro. Over a macro, M6 is the
+  only horizontal clock layer, and the macro straps' via stacks cut it, so such
+  a net detours below the bank. After the tree is built, each load that its
+  driver reaches only across a macro moves to a driver of the same depth on
+  its own side within 25 um, or gets a copy of its driver placed at its
+  centre and fed from its own side, so that every sink keeps its depth.
+- No clock gate sits between two others in the rows above and below it. The
+  gate's own V1 cuts are close to its clock pin, and with both neighbouring
+  rows taken the router reached that pin on M1 beside a cut, which breaks the
+  V1 corner spacing that the router does not check. Such gates move along
+  their row, and every gate is then fixed.
 - Each rx clock has its own small tree. The lane's 35 capture flops sit on one
   balanced branch, within 150 ps of the pin and 20 ps of each other. The rest
   of the lane's rx domain, including the buffer's write clock, is on a second
@@ -1030,28 +1061,78 @@ pipelining, which the testbench covers.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Four mutants of the sign-off draw survive the bench. Each changes no output
-port in any cycle under the inputs that this specification allows. A copy of
-the bench that drove a switchable mutant copy of the RTL beside the design,
-on the same inputs, saw no output differ in any of the eleven runs, while the
-mutated signal differed inside the design. These are hand arguments checked by
-that simulation, not proofs.
+Four mutants of the sign-off draw survive the bench, the same four in run
+route-4 and on the RTL since. Each changes no output port in any cycle under
+the inputs that this specification allows, so no test can catch them. Two are
+proved equivalent, and two rest on hand arguments.
 
-- The reorder buffer's read enable of the low register file stuck at 1. The
-  low word goes only to the egress register, which loads it only when an
-  entry leaves, and the enable was then 1 in the cycle before at the same
-  address. The extra reads never change the array.
-- A term of ``tbl_abort`` stuck at 1, so that the abort follows only the AHB
-  side's run flag. Whenever the two aborts differ, the command sequencer is
-  idle or re-arming, and the first table request after the AHB side leaves
-  reset comes at least a cycle after the mutant's abort has fallen.
-- The lost reset of the dispatch's allocation valid. From the second core
-  reset cycle on, the reorder buffer has no space and nothing allocates, so
-  the value differs in one reset cycle only, which the window, the reorder
-  buffer and the lanes in reset ignore. A core reset of one cycle shows it,
-  and the specified minimum is 80 cycles.
-- One bit of the allocation-time forwarding from a committed entry stuck at
-  0, which is the logic of the previous section. The committed entry's
-  write-back reaches the bank in the cycle of the commit, ahead of the new
-  lane's first read, so the lane reads the same exposure that forwarding
-  would have given.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 12 24
+
+   * - draw
+     - change
+     - status
+     - proof
+   * - 107
+     - ``u_rob.read_low`` stuck at 1 (``rtl/rcs_rob.sv``, line 131)
+     - proved
+     - ``formal/rob_read_low.sby``
+   * - 108
+     - ``tbl_req & !tbl_done`` stuck at 1 in ``tbl_abort``
+       (``rtl/rcs_ahb.sv``, line 431)
+     - proved
+     - ``formal/table_abort.sby``
+   * - 7
+     - the reset of ``u_dispatch.alloc_valid`` lost
+       (``rtl/rcs_dispatch.sv``, line 203)
+     - argued
+     -
+   * - 23
+     - bit 2 of ``match_alloc & committed_q`` stuck at 0 in
+       ``alloc_fwd_valid`` (``rtl/rcs_window.sv``, line 230)
+     - argued
+     -
+
+A proof reads the RTL with Yosys into an original and a mutant copy, makes the
+mutant by the change that the draw names, and asserts that every output of
+the two copies is equal in every cycle, from a start of zeros. Each proof file
+also has a broken task, a change of the same logic that does reach an output.
+``make formal`` runs both tasks and fails unless the proof passes and the
+broken task fails. It runs outside CI.
+
+- Read enable (107). The proof covers ``rcs_rob`` and ``rcs_egress`` with
+  every input free. The register files are left open. After a clean read both
+  copies get one free stored word, so the proof holds for any content. After
+  any other cycle each copy gets a free value for the unknown output, shared
+  only when both drove the same pins. The clock gates become clock enables
+  (``formal/clock_enable.py``), and an equality check on every pair of flops
+  makes the comparison inductive, so ``smtbmc`` proves it by k-induction at
+  depth 3 in 13 s. The low word reaches the egress flops only when an entry
+  leaves, and the original read that entry at the same address in the cycle
+  before, so the extra reads are never used. The broken task, the enable
+  stuck at 0, fails on ``tx_data`` at step 2.
+- Table abort (108). The proof covers ``rcs_ahb`` and ``rcs_dispatch`` with
+  every input free, no assumption, both clocks free to run at any rate
+  (``multiclock``) and the clock gates modelled by their latch. The mutant's
+  abort differs only while ``tbl_req`` is 0. ``tbl_req`` rises at the earliest
+  two core cycles after the synchronized hclk run flag, and by then the
+  mutant's abort has fallen and the command sequencer has gone back from
+  ``CMD_REARM`` to ``CMD_IDLE``, so a command starts in the same cycle in both
+  copies. ``abc pdr`` proves it in 218 to 294 s. The broken task, the whole
+  abort term stuck at 1, fails on ``hold_valid``.
+- Allocation valid (7). From the second core reset cycle on, the reorder
+  buffer has no space and nothing allocates, so the value differs in one
+  reset cycle only, which the window, the reorder buffer and the lanes in
+  reset ignore. The entry fields that the extra allocation writes have no
+  reset, and every one is written again when its entry is next allocated. A
+  core reset of one cycle shows the mutant, and the specified minimum is
+  80 cycles. A proof would need the window in the miter, with invariants on
+  those fields, and we have not written one.
+- Forwarding (23). One bit of the allocation-time forwarding from a
+  committed entry stuck at 0, which is the logic of the previous section.
+  The committed entry's write-back reaches the bank in the cycle of the
+  commit, and the new lane's read request is registered from its start, so
+  its first read comes a cycle later and returns the same exposure that
+  forwarding would have given. A proof needs the window, the check lanes and
+  the account table in one miter, and we have not written one.
