@@ -1,10 +1,12 @@
 SHELL := /bin/bash
 PYTHON ?= python3
+# the kit tools' Python, which has the klayout module
+PYTHON_EXE ?= $(PYTHON)
 CORES ?= 8
 RESULTS := build/flow/results/asap7/rcs/base
 MODELS := $(wildcard model/*.m)
 
-.PHONY: help model formal check-cases bench function coverage place early check-floorplan ci gds views xprop scan clocks checks signoff clean
+.PHONY: help model formal check-cases bench function coverage place early check-floorplan ci gds views picture xprop scan clocks checks signoff clean
 
 help:
 	@echo "make model            Murphi models (outside CI)"
@@ -14,6 +16,7 @@ help:
 	@echo "make ci               what CI runs"
 	@echo "make gds              flow to GDS"
 	@echo "make views            hand-off views from the final database"
+	@echo "make picture          floorplan picture of the final database"
 	@echo "make checks           the project's own checks on the final design"
 	@echo "make signoff          everything from a clean checkout, then signoff and the own checks"
 
@@ -71,6 +74,10 @@ gds:
 
 views: gds
 	$(PYTHON) scripts/views.py $(RESULTS)/6_final.odb --out build/views
+
+# The README's floorplan picture of the final database
+picture: gds
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(RESULTS)/6_final.odb build/floorplan.png
 
 # OWN CHECKS
 xprop:
