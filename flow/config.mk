@@ -16,11 +16,30 @@ export SYNTH_HDL_FRONTEND = slang
 # MACROS
 export MACRO_LEF_DIR = $(PLATFORM_DIR)/lef
 export MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-export ADDITIONAL_LEFS = $(MACRO_LEF_DIR)/fakeram_256x128.lef \
-                         $(MACRO_LEF_DIR)/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeram_256x128.lib \
                          $(MACRO_LIB_DIR)/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
+
+# PIN ACCESS
+# ICGx8DC's clock pin carries its own V1 cuts to an M2 strip, and in runs
+# route-4 and route-5 the router reached it three times on an M1 stub beside
+# a cut, which breaks the deck's V1 corner spacing (V1.S.2) that the router
+# does not check. A run-time copy of the RVT cells' LEF, outside the
+# repository, gives that pin's M1 shapes as obstructions, so the router
+# reaches the pin on its M2 strip. The other flavors' LEFs are listed here,
+# since the override ends the platform's own list.
+RCS_LEF_DIR = $(if $(WORK_HOME),$(WORK_HOME),$(PROJECT_DIR)/build/flow)/lef
+RCS_RVT_LEF = $(RCS_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+RCS_LEF_STATUS := $(shell mkdir -p $(RCS_LEF_DIR) && python3 $(RCS_FLOW_DIR)/pin_access_lef.py \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(RCS_RVT_LEF) ICGx8DC_ASAP7_75t_R CLK \
+  >/dev/null && echo ok)
+ifneq ($(RCS_LEF_STATUS),ok)
+  $(error flow/pin_access_lef.py could not write $(RCS_RVT_LEF))
+endif
+override export ADDITIONAL_LEFS = $(MACRO_LEF_DIR)/fakeram_256x128.lef \
+                                  $(MACRO_LEF_DIR)/fakeregfile_128x64.lef \
+                                  $(RCS_RVT_LEF) \
+                                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # CORNERS
 # The platform maps at its fast corner unless told otherwise.

@@ -10,9 +10,10 @@ proc is_flop { inst } {
 # layer, cut by the macro straps' via stacks. A tree net whose driver and load
 # sit on either side of a bank therefore detours below it. In run route-4 one
 # such net, from a buffer pushed off bank 3 to its east edge, clocked 73 flops
-# in the channel west of the bank 50 ps late. Each load of the core_clk tree
-# that its driver reaches only across a macro moves to the nearest driver of
-# the same depth on its own side.
+# in the channel west of the bank 50 ps late, and in route-5 a leaf of the
+# rxb_clk tree that reached flops on both sides of a register file broke the
+# clock slew limit. Each load of a tree that its driver reaches only across a
+# macro moves to the nearest driver of the same depth on its own side.
 set ::macro_boxes {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -40,170 +41,172 @@ proc across { first second } {
   return [expr {[crosses_macro $y1 $x1 $x2] && [crosses_macro $y2 $x1 $x2]}]
 }
 
-set depth_of [dict create]
-set drivers_at [dict create]
-set nets [list [[$block findBTerm core_clk] getNet]]
-set depth 0
-while { [llength $nets] > 0 } {
-  incr depth
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      dict set depth_of [$inst getName] $depth
-      if { [string match clkbuf_* [$inst getName]] && [$inst getSourceType] eq "TIMING" } {
-        dict lappend drivers_at $depth $inst
-        lappend next [[$inst getFirstOutput] getNet]
-      }
-    }
-  }
-  set nets $next
-}
-
-# A load moves at most 25 um, and no driver takes more loads than the most
-# that the tree builder gave any driver of its depth. Loads with no such
-# driver on their side get a copy of their driver, at their centre, driven
-# from the nearest driver on their side one level up within 60 um, or else
-# two levels up within 100 um through a second copy halfway along the wire,
-# so that every sink keeps its depth.
-set reach [expr {25 * $dbu}]
 set moved 0
 set copied 0
 set left 0
-for { set depth 2 } { [dict exists $drivers_at $depth] } { incr depth } {
-  set drivers [dict get $drivers_at $depth]
-  set fanout [dict create]
-  set fanout_limit 0
-  foreach driver [concat [dict get $drivers_at [expr {$depth - 1}]] $drivers] {
-    set count [llength [[[$driver getFirstOutput] getNet] getITerms]]
-    dict set fanout $driver $count
-    set fanout_limit [expr {max($fanout_limit, $count)}]
-  }
-  set orphans {}
-  foreach driver $drivers {
-    foreach iterm [[[$driver getFirstOutput] getNet] getITerms] {
-      if { ![$iterm isInputSignal] || ![across $driver [$iterm getInst]] } {
-        continue
-      }
-      set load [$iterm getInst]
-      lassign [centre $load] load_x load_y
-      set best ""
-      set best_distance 0
-      foreach other $drivers {
-        if { $other eq $driver || [across $other $load] || [dict get $fanout $other] >= $fanout_limit } {
+foreach clock_port {core_clk rxa_clk rxb_clk hclk} {
+  set depth_of [dict create]
+  set drivers_at [dict create]
+  set nets [list [[$block findBTerm $clock_port] getNet]]
+  set depth 0
+  while { [llength $nets] > 0 } {
+    incr depth
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
           continue
         }
-        lassign [centre $other] x y
-        set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
-        if { $best eq "" || $distance < $best_distance } {
-          set best $other
-          set best_distance $distance
+        set inst [$iterm getInst]
+        dict set depth_of [$inst getName] $depth
+        if { [string match clkbuf_* [$inst getName]] && [$inst getSourceType] eq "TIMING" } {
+          dict lappend drivers_at $depth $inst
+          lappend next [[$inst getFirstOutput] getNet]
         }
       }
-      if { $best eq "" || $best_distance > $reach } {
-        lappend orphans [list $iterm $driver]
-        continue
-      }
-      $iterm disconnect
-      $iterm connect [[$best getFirstOutput] getNet]
-      dict incr fanout $best
-      dict incr fanout $driver -1
-      puts [format "Bank crossing: %s from %s to %s, %.1f um away" [$load getName] [$driver getName] \
-        [$best getName] [expr {double($best_distance) / $dbu}]]
-      incr moved
     }
+    set nets $next
   }
 
-  while { [llength $orphans] > 0 } {
-    lassign [lindex $orphans 0] first driver
-    set group {}
-    set rest {}
-    foreach orphan $orphans {
-      lassign $orphan iterm other
-      if { $other eq $driver && ![across [$first getInst] [$iterm getInst]] } {
-        lappend group $iterm
-      } else {
-        lappend rest $orphan
-      }
+  # A load moves at most 25 um, and no driver takes more loads than the most
+  # that the tree builder gave any driver of its depth. Loads with no such
+  # driver on their side get a copy of their driver, at their centre, driven
+  # from the nearest driver on their side one level up within 60 um, or else
+  # two levels up within 100 um through a second copy halfway along the wire,
+  # so that every sink keeps its depth.
+  set reach [expr {25 * $dbu}]
+  for { set depth 2 } { [dict exists $drivers_at $depth] } { incr depth } {
+    set drivers [dict get $drivers_at $depth]
+    set fanout [dict create]
+    set fanout_limit 0
+    foreach driver [concat [dict get $drivers_at [expr {$depth - 1}]] $drivers] {
+      set count [llength [[[$driver getFirstOutput] getNet] getITerms]]
+      dict set fanout $driver $count
+      set fanout_limit [expr {max($fanout_limit, $count)}]
     }
-    set orphans $rest
-    lassign [centre_of $group] group_x group_y
-    set group_x [expr {round($group_x * $dbu)}]
-    set group_y [expr {round($group_y * $dbu)}]
-    set parent ""
-    foreach {up limit} [list 1 [expr {60 * $dbu}] 2 [expr {100 * $dbu}]] {
-      if { $depth - $up < 1 } {
-        break
-      }
-      set best_distance 0
-      foreach other [dict get $drivers_at [expr {$depth - $up}]] {
-        lassign [centre $other] x y
-        if { [crosses_macro $y $x $group_x] && [crosses_macro $group_y $x $group_x] } {
+    set orphans {}
+    foreach driver $drivers {
+      foreach iterm [[[$driver getFirstOutput] getNet] getITerms] {
+        if { ![$iterm isInputSignal] || ![across $driver [$iterm getInst]] } {
           continue
         }
-        if { [dict exists $fanout $other] && [dict get $fanout $other] >= $fanout_limit } {
+        set load [$iterm getInst]
+        lassign [centre $load] load_x load_y
+        set best ""
+        set best_distance 0
+        foreach other $drivers {
+          if { $other eq $driver || [across $other $load] || [dict get $fanout $other] >= $fanout_limit } {
+            continue
+          }
+          lassign [centre $other] x y
+          set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
+          if { $best eq "" || $distance < $best_distance } {
+            set best $other
+            set best_distance $distance
+          }
+        }
+        if { $best eq "" || $best_distance > $reach } {
+          lappend orphans [list $iterm $driver]
           continue
         }
-        set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
-        if { $distance <= $limit && ($parent eq "" || $distance < $best_distance) } {
-          set parent $other
-          set best_distance $distance
-        }
-      }
-      if { $parent ne "" } {
-        break
+        $iterm disconnect
+        $iterm connect [[$best getFirstOutput] getNet]
+        dict incr fanout $best
+        dict incr fanout $driver -1
+        puts [format "Bank crossing: %s from %s to %s, %.1f um away" [$load getName] [$driver getName] \
+          [$best getName] [expr {double($best_distance) / $dbu}]]
+        incr moved
       }
     }
-    if { $parent eq "" } {
-      incr left [llength $group]
-      continue
-    }
-    set source [[$parent getFirstOutput] getNet]
-    if { $up == 2 } {
-      lassign [centre $parent] x y
-      set half [expr {(abs($x - $group_x) + abs($y - $group_y)) / 2}]
-      if { ![crosses_macro $y $x $group_x] } {
-        if { $half > abs($x - $group_x) } {
-          set middle [list $group_x [expr {$y + ($group_y > $y ? 1 : -1) * ($half - abs($x - $group_x))}]]
+
+    while { [llength $orphans] > 0 } {
+      lassign [lindex $orphans 0] first driver
+      set group {}
+      set rest {}
+      foreach orphan $orphans {
+        lassign $orphan iterm other
+        if { $other eq $driver && ![across [$first getInst] [$iterm getInst]] } {
+          lappend group $iterm
         } else {
-          set middle [list [expr {$x + ($group_x > $x ? $half : -$half)}] $y]
+          lappend rest $orphan
         }
-      } elseif { $half > abs($y - $group_y) } {
-        set middle [list [expr {$x + ($group_x > $x ? 1 : -1) * ($half - abs($y - $group_y))}] $group_y]
-      } else {
-        set middle [list $x [expr {$y + ($group_y > $y ? $half : -$half)}]]
       }
-      set name "clkbuf_bank_${copied}_feed"
-      set feed [odb::dbInst_create $block [$driver getMaster] $name]
-      $feed setSourceType TIMING
-      $feed setLocation {*}$middle
-      $feed setPlacementStatus PLACED
-      [$feed findITerm A] connect $source
-      set source [odb::dbNet_create $block [regsub {^clkbuf} $name clknet]]
-      $source setSigType CLOCK
-      [$feed getFirstOutput] connect $source
+      set orphans $rest
+      lassign [centre_of $group] group_x group_y
+      set group_x [expr {round($group_x * $dbu)}]
+      set group_y [expr {round($group_y * $dbu)}]
+      set parent ""
+      foreach {up limit} [list 1 [expr {60 * $dbu}] 2 [expr {100 * $dbu}]] {
+        if { $depth - $up < 1 } {
+          break
+        }
+        set best_distance 0
+        foreach other [dict get $drivers_at [expr {$depth - $up}]] {
+          lassign [centre $other] x y
+          if { [crosses_macro $y $x $group_x] && [crosses_macro $group_y $x $group_x] } {
+            continue
+          }
+          if { [dict exists $fanout $other] && [dict get $fanout $other] >= $fanout_limit } {
+            continue
+          }
+          set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+          if { $distance <= $limit && ($parent eq "" || $distance < $best_distance) } {
+            set parent $other
+            set best_distance $distance
+          }
+        }
+        if { $parent ne "" } {
+          break
+        }
+      }
+      if { $parent eq "" } {
+        incr left [llength $group]
+        continue
+      }
+      set source [[$parent getFirstOutput] getNet]
+      if { $up == 2 } {
+        lassign [centre $parent] x y
+        set half [expr {(abs($x - $group_x) + abs($y - $group_y)) / 2}]
+        if { ![crosses_macro $y $x $group_x] } {
+          if { $half > abs($x - $group_x) } {
+            set middle [list $group_x [expr {$y + ($group_y > $y ? 1 : -1) * ($half - abs($x - $group_x))}]]
+          } else {
+            set middle [list [expr {$x + ($group_x > $x ? $half : -$half)}] $y]
+          }
+        } elseif { $half > abs($y - $group_y) } {
+          set middle [list [expr {$x + ($group_x > $x ? 1 : -1) * ($half - abs($y - $group_y))}] $group_y]
+        } else {
+          set middle [list $x [expr {$y + ($group_y > $y ? $half : -$half)}]]
+        }
+        set name "clkbuf_bank_${copied}_feed"
+        set feed [odb::dbInst_create $block [$driver getMaster] $name]
+        $feed setSourceType TIMING
+        $feed setLocation {*}$middle
+        $feed setPlacementStatus PLACED
+        [$feed findITerm A] connect $source
+        set source [odb::dbNet_create $block [regsub {^clkbuf} $name clknet]]
+        $source setSigType CLOCK
+        [$feed getFirstOutput] connect $source
+      }
+      set name "clkbuf_bank_$copied"
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      $copy setSourceType TIMING
+      $copy setLocation $group_x $group_y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $source
+      set net [odb::dbNet_create $block [regsub {^clkbuf} $name clknet]]
+      $net setSigType CLOCK
+      [$copy getFirstOutput] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      dict incr fanout $parent
+      dict lappend drivers_at $depth $copy
+      puts [format "Bank crossing: %d loads of %s on %s, driven from %s %.1f um away" [llength $group] \
+        [$driver getName] $name [$parent getName] [expr {double($best_distance) / $dbu}]]
+      incr copied
     }
-    set name "clkbuf_bank_$copied"
-    set copy [odb::dbInst_create $block [$driver getMaster] $name]
-    $copy setSourceType TIMING
-    $copy setLocation $group_x $group_y
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect $source
-    set net [odb::dbNet_create $block [regsub {^clkbuf} $name clknet]]
-    $net setSigType CLOCK
-    [$copy getFirstOutput] connect $net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    dict incr fanout $parent
-    dict lappend drivers_at $depth $copy
-    puts [format "Bank crossing: %d loads of %s on %s, driven from %s %.1f um away" [llength $group] \
-      [$driver getName] $name [$parent getName] [expr {double($best_distance) / $dbu}]]
-    incr copied
   }
 }
 puts "Bank crossings: $moved loads moved, $copied driver copies, $left loads left across"

@@ -52,12 +52,12 @@ add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
 
 # A register file draws about 6 mW on half the width of a bank. With one pair
 # of straps the worst VDD drop (4.20%) had 12 mV on the M4 rails and 8 mV in
-# one via stack to M8. Two pairs and stacks of 14 cut rows, with the wider M9,
-# bring the worst drop to 2.26% on VDD and 2.06% on VSS. The taller stacks
-# cover about 17 M6 tracks each, against 8.
+# one via stack to M8. Two pairs, with the wider M9, bring it to about 2.5%.
+# Stacks of 14 cut rows gave 2.26%, but their M6 pads, 1.09 um tall, broke
+# the deck's 0.64 um limit on M6's vertical width (M6.W.2).
 define_pdn_grid -name regfiles -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64} -orient {R0 MY} \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid regfiles -layer M5 -width 0.504 -spacing 0.192 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid regfiles -layers {M4 M5}
-add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 14
+add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7

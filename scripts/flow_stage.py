@@ -12,7 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # name, ORFS targets, result that must exist, input patterns
 STAGES = [
     ("synth", ["do-yosys-canonicalize", "do-yosys", "do-1_synth"], "1_synth.odb",
-     ["design.json", "rtl/*.sv", "flow/config.mk", "flow/synth*", "constraints/*.sdc"]),
+     ["design.json", "rtl/*.sv", "flow/config.mk", "flow/synth*", "flow/pin_access*", "constraints/*.sdc"]),
     ("floorplan", ["do-floorplan"], "2_floorplan.odb",
      ["flow/floorplan*", "flow/macro*", "flow/pins*", "flow/pdn*", "flow/tap*", "flow/scan_swap*"]),
     ("place", ["do-place"], "3_place.odb",
