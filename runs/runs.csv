@@ -12,3 +12,4 @@ route-1,GDS and whole sign-off,4,-,9898.1,54.1,-296.2,-42380.0,-55.7,0,201,route
 route-2,GDS and whole sign-off,4,68839,9760.0,53.8,-31.9,-265.8,8.1,0,0,route_second.rst
 route-3,GDS and whole sign-off,4,69692,10121.9,53.8,-2.3,-4.5,-1.5,0,0,route_third.rst
 route-4,GDS and whole sign-off,4,69604,10110.9,53.8,1.7,0.0,1.8,0,2,route_fourth.rst
+route-5,GDS and whole sign-off,4,63638,9665.1,53.8,1.6,0.0,1.6,0,2,route_fifth.rst
