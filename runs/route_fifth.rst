@@ -33,5 +33,5 @@ the router reached on M1 beside the cell's own cut, with no gate stacked
 around it, so moving gates apart does not remove the cause. The M6.W.2
 marker is the 1.09 um M6 pad of a 14-row stack over a register file. The
 slew misses lie on an rxb_clk leaf that reaches flops on both sides of a
-register file. Commit 6c0e1e5 and later address all three; that run was not
+register file. Commit 5447c29 addresses all three; that run was not
 finished here. The DRC check ran on 63 of the 315 windows.

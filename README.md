@@ -9,18 +9,18 @@ keeps the 1,024-account table over AHB-Lite. The block is one flat level in
 ASAP7 with eight memory macros (four 256x128 account banks and four
 128x64 register files), timed at 937.5 MHz at SS (0.63 V, 100 C).
 
-![Routed layout, signal layers M3 to M7](runs/routed.png)
+The design is **not signed off**. Run route-5 (flow of commit d675291, RTL
+3ca6e7f) met setup and hold in both modes at SS, TT and FF, the static IR
+drop (2.58%, estimate), LVS and the project's own clock tables, with
+`core_clk` at 303.4 ps insertion and 67.5 ps skew at SS. Its whole sign-off
+run still misses on one V1.S.2 and one M6.W.2 marker and on seven `rxb_clk`
+clock pins at 62.5 ps of slew at TT; these stand in `signoff/pending`, and
+commit 5447c29 changes the flow for each of them, not yet run to GDS. The
+target table below still gives route-4's figures except where route-5's
+record (`runs/route_fifth.rst`) says otherwise. Only a `signoff` run that
+ends in SIGNOFF PASS signs the block off.
 
-The design is **not signed off**. The full-size RTL is frozen and passes its
-testbench, mutants and coverage. Run route-4 took it from synthesis through
-detailed routing to GDS, and its whole sign-off run (recorded in
-`runs/signoff.csv`) met setup and hold in both modes at SS, TT and FF,
-the egress window and every clock and slew limit. Two sign-off checks still
-miss: the static IR drop peaks at 4.2% at the register files, and the DRC
-deck finds two V1 corner spacings between stacked clock gates. The
-project's own clock tables also miss the `core_clk` insertion and skew
-targets on one branch of the tree. Those stand in `signoff/pending`. Only
-a `signoff` run that ends in SIGNOFF PASS signs the block off.
+![Floorplan of run route-5: macros, cells by unit, pins by interface](runs/floorplan.png)
 
 ## RTL freeze
 
