@@ -72,8 +72,10 @@ check-floorplan: place
 gds:
 	$(PYTHON) scripts/flow_stage.py finish --cores $(CORES)
 
+# The read-back opens the layout with KLayout, so it runs in the kit's Python.
 views: gds
 	$(PYTHON) scripts/views.py $(RESULTS)/6_final.odb --out build/views
+	$(PYTHON_EXE) scripts/check_views.py build/views --out build/views/readback
 
 # The README's floorplan picture of the final database
 picture: gds

@@ -1,0 +1,178 @@
+set role $::env(READBACK_ROLE)
+set figures [open $::env(READBACK_FIGURES) w]
+
+# LIBRARIES
+foreach lef $::env(READBACK_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(READBACK_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(READBACK_NETLIST)
+link_design $::env(READBACK_TOP)
+set block [ord::get_db_block]
+
+# A driver without loads has no wire, so the SPEF cannot annotate it. Those
+# are counted apart from drivers that lack parasitics on a real net.
+proc annotation {} {
+  with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+  if { ![regexp {Found (\d+) unannotated drivers} $report -> missing]
+       || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial] } {
+    error "no parasitic annotation report"
+  }
+  set section ""
+  set listed 0
+  set loadless 0
+  set loaded {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section] } {
+      continue
+    }
+    set name [string trim $line]
+    if { $section ne "unannotated" || $name eq "" } {
+      continue
+    }
+    incr listed
+    if { [get_ports -quiet $name] ne "" } {
+      set net [get_nets -quiet $name]
+    } elseif { [get_pins -quiet $name] ne "" } {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } else {
+      lappend loaded $name
+      continue
+    }
+    if { $net in {"" NULL}
+         || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1 } {
+      incr loadless
+    } else {
+      lappend loaded $name
+    }
+  }
+  if { $listed != $missing } {
+    error "the annotation report lists $listed of $missing unannotated drivers"
+  }
+  puts $::figures "annotation [llength $loaded] $loadless $partial [lrange $loaded 0 2]"
+}
+
+# Arrivals count from the launching edge at time 0, so a clock-to-output
+# figure is the port's latest arrival. A setup figure is the clock period
+# less the worst setup slack from the port with a zero input delay, which is
+# the model's setup value (data delay less clock latency plus the flop's own
+# setup) for the same capture clock.
+proc measure {port clock kind} {
+  set object [get_ports $port]
+  if { $kind eq "setup" } {
+    set_input_delay 0 -clock [get_clocks $clock] $object
+    set ends [find_timing_paths -from $object -to [get_clocks $clock] -path_delay max]
+    if { [llength $ends] == 0 } {
+      return none
+    }
+    set period [get_property [get_clocks $clock] period]
+    return [expr {$period - [get_property [lindex $ends 0] slack]}]
+  }
+  set pin [sta::get_port_pin $object]
+  set edges [expr {$kind eq "rise" ? {rise} : {rise fall}}]
+  set latest ""
+  foreach edge $edges {
+    set arrival [get_property $pin arrival_max_$edge]
+    if { $arrival ne "" && abs($arrival) < 1e20 && ($latest eq "" || $arrival > $latest) } {
+      set latest $arrival
+    }
+  }
+  return [expr {$latest eq "" ? "none" : $latest}]
+}
+
+# The outputs are measured first, before any input has a delay that could
+# reach them. A search is forced before the first arrival is read, since
+# reading one from an unbuilt timing graph crashes openroad.
+proc arcs {} {
+  set_input_transition $::env(READBACK_SLEW) [all_inputs]
+  set_load $::env(READBACK_LOAD) [all_outputs]
+  sta::worst_slack_cmd max
+  foreach setup {0 1} {
+    foreach {port clock kind} $::env(READBACK_ARCS) {
+      if { ($kind eq "setup") == $setup } {
+        puts $::figures "arc $port $clock $kind [measure $port $clock $kind]"
+      }
+    }
+  }
+}
+
+# LIBRARY COVERAGE
+# OpenROAD links a cell without a Liberty view quietly, and the cell then
+# has no arcs.
+set unbound {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+  if { [get_lib_cells -quiet */[$master getName]] eq "" } {
+    lappend unbound [$master getName]
+  }
+}
+puts $figures "unbound [llength $unbound] [lrange [lsort $unbound] 0 2]"
+
+if { $role eq "model" } {
+
+  # WRAPPER PINS
+  # A pin that the abstract lacks is dropped at link without a message, so
+  # every port of the wrapper is looked up on the instance in both views.
+  set inst [$block findInst u_rcs]
+  set master [$inst getMaster]
+  puts $figures "master [$master getName] [get_full_name [get_lib_cells -of_objects [get_cells u_rcs]]]"
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set pin [get_pins -quiet u_rcs/$name]
+    if { [$inst findITerm $name] eq "NULL" } {
+      puts $figures "missing abstract $name"
+    } elseif { $pin eq "" || [sta::Pin_liberty_port $pin] eq "NULL" } {
+      puts $figures "missing model $name"
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ni {POWER GROUND} && [[$inst getITerm $mterm] getNet] eq "NULL" } {
+      puts $figures "missing netlist [$mterm getName]"
+    }
+  }
+
+  # CLOCKS
+  # Only the clocks of rcs_model.sdc, from which the model was written.
+  set sdc [open $::env(READBACK_SDC)]
+  foreach line [split [read $sdc] "\n"] {
+    if { [string match "create_clock *" $line] } {
+      eval $line
+    }
+  }
+  close $sdc
+  set_propagated_clock [all_clocks]
+  arcs
+
+} elseif { $role eq "database" } {
+
+  # CONSTRAINTS AS THE MODELS WERE WRITTEN
+  # The model sessions delete the forwarded clock, and write_timing_model
+  # sets the derates and input delays aside, so the same is done here. The
+  # input delays are left out of the copy of rcs_model.sdc that is read,
+  # because removing one with a reference pin crashes openroad. The
+  # uncertainty is no part of a model arc.
+  read_sdc $::env(READBACK_SDC)
+  read_spef $::env(READBACK_SPEF)
+  annotation
+  foreach clock [all_clocks] {
+    set source [get_full_name [get_property $clock sources]]
+    if { [get_property $clock is_generated] && [get_ports -quiet $source] ne "" } {
+      delete_generated_clock $clock
+    }
+  }
+  unset_timing_derate
+  set_clock_uncertainty 0 [all_clocks]
+  arcs
+
+} else {
+
+  # CONSTRAINTS
+  read_sdc $::env(READBACK_SDC)
+  read_spef $::env(READBACK_SPEF)
+  annotation
+  puts $figures "clocks [llength [all_clocks]]"
+}
+
+puts $figures "end"
+close $figures
