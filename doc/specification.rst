@@ -694,7 +694,7 @@ crossed by M5 straps in a macro grid.
    * - M5 over register files
      - 0.504
      - 4.32
-     - macro grid, two pairs over a file, stacks of 14 cut rows to M8
+     - macro grid, two pairs over a file, stacks of 7 cut rows to M8
    * - M8
      - 1.6
      - 10.8
@@ -708,10 +708,12 @@ A register file draws about 6 mW in the sign-off power run on half the width
 of a bank. With one strap pair and one stack of 7 cut rows for each net, the
 worst drop in run route-4 was 4.2% at a register file, 40% of it on the
 macro's M4 rails between its centre and the strap and 29% in the via stack.
-The second pair halves the rail length, the stacks of 14 rows halve the via
-resistance, and M9 is as wide as its 1 um spacing rule allows. Rebuilt on the
-route-4 database, this grid read 2.26% on VDD and 2.06% on VSS (estimate). The
-taller stacks cover about 17 M6 tracks over each file, against 8.
+The second pair halves the rail length, and M9 is as wide as its 1 um
+spacing rule allows. Stacks of 14 cut rows would halve the via resistance
+as well (2.26% on VDD when rebuilt on the route-4 database), but their M6
+pads are 1.09 um tall, over the deck's 0.64 um limit (M6.W.2), so every
+stack keeps 7 rows. With that grid run route-6 read 2.49% on VDD and 2.39%
+on VSS (estimate).
 
 For static IR drop the supplies enter at the chip's bumps over the block, as
 feed points on the M9 straps. We plan with each rail's bumps on a 50 um pitch
@@ -743,7 +745,7 @@ Clock trees
 - Every clock gate on ``core_clk`` and ``hclk`` is split into copies, each at
   the centre of a group of at most 20 flops within 45 um (width plus height),
   and the tree ends at the gates.
-- No net of the ``core_clk`` tree may cross a macro. Over a macro, M6 is the
+- No net of any clock tree may cross a macro. Over a macro, M6 is the
   only horizontal clock layer, and the macro straps' via stacks cut it, so such
   a net detours below the bank. After the tree is built, each load that its
   driver reaches only across a macro moves to a driver of the same depth on
@@ -753,7 +755,10 @@ Clock trees
   gate's own V1 cuts are close to its clock pin, and with both neighbouring
   rows taken the router reached that pin on M1 beside a cut, which breaks the
   V1 corner spacing that the router does not check. Such gates move along
-  their row, and every gate is then fixed.
+  their row, and every gate is then fixed. The router also reached the clock
+  pin of a gate with free rows around it on an M1 stub beside a cut, so the
+  flow reads a run-time copy of the cell's LEF in which the clock pin's M1
+  shapes are obstructions, and the pin is reached on its M2 bar only.
 - Each rx clock has its own small tree. The lane's 35 capture flops sit on one
   balanced branch, within 150 ps of the pin and 20 ps of each other. The rest
   of the lane's rx domain, including the buffer's write clock, is on a second
