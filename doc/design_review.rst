@@ -120,13 +120,12 @@ specification (Protocol models).
        near 60 ps with fast-threshold cells. The window is derived with OCV.
      - Sign-off port budgets at SS and FF, and the pin-skew table at both
        corners, first at placement.
-     - pass: on the routed database of run route-4 sign-off's port budgets
-       hold at SS, TT and FF, with at least 1.65 ps of setup and 1.77 ps of
-       hold slack at SS, after the final stage's trim of each output's
-       inverter and port buffer. Every output is 3.1 to 14.8 ps ahead of
-       ``tx_clk`` at its pin (clock tables pass). In route-3 the outputs had
-       spread over about 13 ps and missed by up to 2.3 ps (run records
-       route_third, route_fourth)
+     - pass: on the routed database of run route-6 sign-off's port
+       budgets hold at SS, TT and FF, after the final stage's trim of each
+       output's inverter and port buffer, and every output is 9.6 to 14.9 ps
+       (SS) and 3.3 to 8.9 ps (FF) ahead of ``tx_clk`` at its pin (clock
+       tables pass). In route-3 the outputs had spread over about 13 ps and
+       missed by up to 2.3 ps (run records route_third, route_fourth)
    * - DR-10
      - A central bank row left 19 um bands for the lanes and put the read-data
        pins up to 150 um from them.
@@ -146,8 +145,8 @@ specification (Protocol models).
      - Sign-off macros check (LEF, Liberty and model agree on pins), and
        gate-level simulation with the model.
      - pass: the macros check and the gate-level runs from zeros, ones and
-       three random starts passed in the whole sign-off runs of route-2 and
-       route-3
+       three random starts passed in the whole sign-off runs of route-2,
+       route-3 and route-6
    * - DR-12
      - The unit table summed to 38,300 cells, not 41,000, and left out the hold
        buffers, which the specification now counts at about 6,900 cells.
@@ -156,7 +155,9 @@ specification (Protocol models).
        within 3 to 6, and at 4 or more for throughput.
      - Cell counts at the first synthesis and the first placement, recorded in
        the run table.
-     - done: 59,443 synthesized and 60,439 placed at four lanes (run place-3)
+     - done: 59,443 synthesized and 60,439 placed at four lanes (run
+       place-3). In run route-6, 61,971 synthesized and 63,596 after
+       routing, with 2,142 hold buffers (run record route_sixth)
    * - DR-13
      - A 40-bit exposure sum wraps, so an order far over its limit could pass
        and store a small exposure.

@@ -62,17 +62,102 @@ Clocks
      - output, ``core_clk`` forwarded with the egress data
      - generated clock at the block's pin
 
-The chip spine balances every ``core_clk`` block to an insertion of 350 ps.
-Inside the block ``core_clk`` reaches every flop and macro clock pin within
-350 ps of the pin, with at most 80 ps of skew, so the spine can treat the
-block as a 350 ps load. The delivered Liberty views will carry the measured
-insertion. Until then, 350 ps is the figure to balance to. The reject report
-is timed on ``core_clk`` with 45% of the period outside the block on each
-side, which relies on this balance.
-
 The rx clocks are source-synchronous. Each must be routed with its lane's data
 so that at the block's pins the data changes 320 to 640 ps after the clock's
 rising edge.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The chip spine balances every ``core_clk`` block to an insertion of 350 ps,
+and inside the block ``core_clk`` must reach every flop and macro clock pin
+within 350 ps of the pin with at most 80 ps of skew. The reject report is
+timed on ``core_clk`` with 45% of the period outside the block on each side,
+which relies on this balance. The figures below are from run route-6.
+Those at SS and FF come from ``make clocks`` with the SDC's derates and
+driving cells, those at TT from the sign-off run's mean arrival and from the
+TT model, which has neither.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 28 16 32
+
+   * - clock
+     - corner
+     - insertion, earliest to latest sink (ps)
+     - skew (ps)
+     - note
+   * - ``core_clk``
+     - SS
+     - 244.7 to 301.6
+     - 56.9
+     - macro clock pins 276.0 to 299.7
+   * - ``core_clk``
+     - TT
+     - mean 190.9
+     -
+     - 149 to 204 in ``rcs_typical.lib``
+   * - ``core_clk``
+     - FF
+     - 148.8 to 193.8
+     - 45.0
+     - macro clock pins 169.8 to 193.8
+   * - ``hclk``
+     - SS, TT, FF
+     - mean 142.3, 103.9, 82.8
+     -
+     - asynchronous, port registers within 22.0 ps (SS)
+
+The models give the spine ``core_clk``'s insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` at each corner (193 to
+258 ps at SS, 125 to 174 ps at FF). These omit the 5% derate and the input
+driver that the block's own figures include, so they read 40 to 45 ps below
+the table at SS.
+
+Each rx lane is timed from its pin to the capture flops, with the data at
+the same pins. The per-lane table below is from run route-6
+(``make clocks``). The capture-flop skew is the spread of clock arrival over
+the lane's 35 capture flops, and the data spread is the spread of the data
+delay from the 35 pins to those flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 26 18 18 16
+
+   * - lane
+     - corner
+     - insertion, pin to capture flops (ps)
+     - capture-flop skew (ps)
+     - pin-to-flop data spread (ps)
+     - limits (ps)
+   * - A
+     - SS
+     - 50.0 to 55.4
+     - 5.5
+     - 3.2 (24.6 to 27.9)
+     - 150, 20, 60
+   * - B
+     - SS
+     - 65.8 to 70.9
+     - 5.1
+     - 9.8 (25.1 to 34.8)
+     - 150, 20, 60
+   * - A
+     - FF
+     - 26.9 to 32.4
+     - 5.5
+     - 1.7 (12.2 to 14.0)
+     - 150, 20, 60
+   * - B
+     - FF
+     - 31.8 to 36.9
+     - 5.2
+     - 5.3 (12.5 to 17.8)
+     - 150, 20, 60
+
+The full table with each input's clock and data delay is written to
+``build/clock_tables/tables.rst`` by ``make clocks``, and the copy of run
+route-6 is ``runs/clock_tables_route6.rst``.
 
 Sampling egress
 ~~~~~~~~~~~~~~~
@@ -90,6 +175,87 @@ the data on the way from the block's pins to the MAC comes out of the roughly
 490 ps of margin on either side. In chip timing, ``tx_clk`` is a generated
 clock on the block's ``tx_clk`` pin, divide by 1 from ``core_clk``. The port
 has no back-pressure, so the MAC must take every beat.
+
+In run route-6 (``make clocks``, SS and FF with the SDC's derates and
+10 fF) every one of the 67 egress outputs changes ahead of ``tx_clk`` at the
+pins, for a rising and a falling output alike:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - corner
+     - ``tx_clk`` at its pin after ``core_clk`` (ps)
+     - outputs, rising (ps)
+     - outputs, falling (ps)
+     - window (ps)
+   * - SS
+     - 384.3
+     - -12.4 to -9.6
+     - -14.9 to -11.9
+     - 40
+   * - FF
+     - 229.9
+     - -8.9 to -3.6
+     - -8.4 to -3.3
+     - 40
+
+A negative figure is an output that changes before ``tx_clk`` rises at its
+pin. The worst output is ``tx_data[40]`` at SS (-14.9 ps) and
+``tx_data[33]`` at FF (-8.9 ps). Sign-off times the same window as an output
+budget of -40 ps (setup) and +40 ps (hold) against ``tx_clk`` at SS, TT and
+FF, with OCV.
+
+Port timing
+-----------
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
+10 fF. The budgets below are the time left to the chip outside the block, in
+the functional mode. Where a budget counts from the block's clock, it counts
+from the mean arrival at the registers of that clock (a reference register
+near the mean, named by ``-reference_pin`` in ``rcs.sdc``), so the chip
+times its side from the clock pin plus that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 12 42
+
+   * - interface
+     - ports
+     - clock
+     - budget outside the block
+   * - ingress A, B
+     - ``rxa_data``, ``rxa_valid``, ``rxa_tag`` and lane B's
+     - ``rxa_clk``, ``rxb_clk``
+     - data changes 320 to 640 ps after the rising edge at the pins
+   * - egress
+     - ``tx_data``, ``tx_valid``, ``tx_tag``
+     - ``tx_clk``
+     - each output within 40 ps of ``tx_clk``'s rising edge at the pins
+   * - reject report
+     - ``rej_data``, ``rej_valid``, ``rej_ready``
+     - ``core_clk``
+     - 45% of the period (480 ps) on each side
+   * - AHB-Lite
+     - ``h*`` signals
+     - ``hclk``
+     - 50% of the period (1.6 ns) on each side
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 30% of the period; in shift mode 3 ns of the 10 ns cycle
+   * - resets
+     - ``core_rst_n``, ``rxa_rst_n``, ``rxb_rst_n``, ``hresetn``
+     - none
+     - asynchronous, see Resets; inside, 1 ns from the pin to the
+       synchronizer
+
+In the shift mode every clock runs at 10 ns and every port, the functional
+ones included, has 30% of the cycle outside the block against the clock that
+loads it. ``scan_en`` is held at 0 in ``rcs.sdc`` and at 1 in
+``rcs_shift.sdc``. The flow alone gives ``scan_en`` a multicycle budget of 6
+core cycles for setup, with the argument in the specification (Modes and
+scan), so that repair does not spend its passes on it.
 
 Resets
 ------
@@ -200,6 +366,49 @@ grid above the block have their own share in the chip's budget. The analysis
 takes 1.2 mW for each of the four banks and 0.8 mW for each of the four
 register files (estimate), with the logic's power from the workload run.
 
+In run route-6 the static drop from the bumps to the cell rails is
+2.49% of VDD (17.4 mV, at the register file of ``u_ingress_b``) and 2.39% of
+VSS (16.7 mV, at ``u_rob.u_rob_hi``), with 53.5 mW at TT from the workload
+run. The block therefore takes 83% of its 3% share at the worst point. The
+sign-off power run adds the specification's macro power to each macro's own
+Liberty power, which charges the macros 38.7 mW in all where the
+requirements assume 8 mW, so the drop at the macros is an estimate and on
+the high side.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - instance
+     - cell
+     - size (um)
+     - clocks
+   * - ``u_table.u_bank0.u_ram`` to ``u_bank3.u_ram``
+     - ``fakeram_256x128``, single port
+     - 16.72 x 84.0
+     - ``core_clk``
+   * - ``u_ingress_a.u_buffer.u_macro``, ``u_ingress_b.u_buffer.u_macro``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - write on the lane's rx clock, read on ``core_clk``
+   * - ``u_rob.u_rob_lo.u_macro``, ``u_rob.u_rob_hi.u_macro``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - write and read on ``core_clk``
+
+The macros are the kit's memory views: LEF, a typical-only Liberty view and
+no layout, so sign-off treats them as black boxes by their LEF pins. Their
+timing is derated by 10% at SS and FF inside the block, their power is an
+estimate, and the register files are simulated with a behavioural model of
+the project's own, since the kit's model has other ports. Every figure that
+involves a macro is an estimate until real memory views replace them. The
+block's ten macro clock pins on ``core_clk`` are balanced into the register
+tree (276.0 to 299.7 ps at SS).
+
+
 Scan
 ----
 
@@ -306,9 +515,9 @@ Constraints and parasitics
   loads it.
 - With ``scan_en`` at 1 the test enable of every clock gate is held, and
   OpenSTA then passes no rising edge through the gate. In the shift session
-  7,485 of the 9,633 register clock pins had no clock, so an OpenSTA run of
+  7,485 of the 9,634 register clock pins had no clock (run route-6), so an OpenSTA run of
   ``rcs_shift.sdc`` leaves every register behind a gate untimed, and the
-  reference registers in ``rcs_shift.sdc`` are taken from the other 2,148.
+  reference registers in ``rcs_shift.sdc`` are taken from the other 2,149.
   The project's sign-off times the gated registers.
 - ``scan_en`` is held at 0 in ``rcs.sdc``, so the functional SDC and the
   models describe the functional mode.
@@ -320,29 +529,27 @@ Timing models
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 20 40 40
 
    * - model
      - ``core_clk`` clock tree path, rise (ps)
      - ``tx_clk`` rise after ``core_clk``, 10 fF (ps)
-     - egress slack, setup and hold (ps)
    * - ``rcs_slow.lib``
-     - 221 to 289
-     - 380
-     - 45 and 22
+     - 193 to 258
+     - 337
    * - ``rcs_typical.lib``
-     - 171 to 230
-     - 287
-     - 43 and 27
+     - 149 to 204
+     - 256
    * - ``rcs_fast.lib``
-     - 141 to 196
-     - 235
-     - 41 and 30
+     - 125 to 174
+     - 209
 
-The figures are from the final database of run route-3. The egress slack was
-read in OpenSTA on a wrapper around each model, with ``tx_clk`` generated on
-the instance's pin and the egress constraints of ``rcs.sdc`` (without derate
-and uncertainty).
+The figures are from the views of run route-6. The egress slack on a
+wrapper around each model, with ``tx_clk`` generated on the instance's pin
+and the egress constraints of ``rcs.sdc`` (without derate and uncertainty),
+was read once in OpenSTA, on the models of run route-3: 45 and 22 ps of
+setup and hold slack at SS, 43 and 27 ps at TT, 41 and 30 ps at FF. It was
+not repeated on the release views.
 
 - The models are written without the SDC's driving cells, because
   ``write_timing_model`` counts a clock port's driving cell into every arc.
@@ -394,17 +601,144 @@ here, and an integrator who writes models of this block again must do the same:
   drops those tables in every model, and the egress check above then passed at
   SS, TT and FF.
 
+Read-back
+~~~~~~~~~
+
+After the driver, ``make views`` reads every view back in a tool that uses
+it, with ``scripts/check_views.py`` and ``flow/views_readback.tcl``:
+
+.. code-block:: shell
+
+   $PYTHON_EXE scripts/check_views.py build/views --out build/views/readback
+
+The check runs eight OpenROAD sessions of one thread each, four at a time,
+and opens the layout with KLayout, so it runs in the kit's Python.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - view
+     - read by
+     - fails when
+   * - ``rcs.lef`` with each model
+     - OpenROAD with the platform's technology LEF, one session per corner,
+       on a wrapper that instantiates ``rcs`` as ``u_rcs`` with every port of
+       ``rcs.v`` wired to a top port
+     - ``u_rcs`` is not linked to both views, a port has no pin in either,
+       a signal pin of the abstract is left open, or a timed arc gives no
+       figure
+   * - ``rcs.sdc``, ``rcs_shift.sdc``
+     - OpenROAD, each with ``rcs.v``, ``rcs.spef`` and the flow's SS
+       libraries
+     - an object that the file names is not found
+   * - ``rcs.v``, ``rcs.spef``
+     - the two sessions above and one session per corner with
+       ``rcs_model.sdc``
+     - a cell has no Liberty view, or a driver with loads lacks parasitics
+       in whole or in part
+   * - ``rcs.gds``
+     - KLayout
+     - the top cell is not ``rcs`` alone, its bounding box lies more than
+       0.005 um off the abstract's outline, or a signal pin of the abstract
+       has no label of its name on one of its shapes
+
+Every session also fails on a warning about an object that a reader could
+not match (for example STA-0366 for a port, STA-0201 for a wrapper pin, and
+ORD-2001 or ORD-2002 between the abstract and the model), on an error or a
+time-out, and when it stops before its last figure. OpenROAD drops a wrapper
+pin that the abstract lacks without any message, so each port is looked up
+on ``u_rcs`` in both views. A driver without loads has no wire, so the SPEF
+cannot annotate it. Such drivers are counted and not failed. The last line
+reads ``READBACK PASS`` or ``READBACK FAIL`` with the number of problems.
+
+For each corner, nine port arcs of the model are compared with the database
+itself, timed as ``rcs.v`` with ``rcs.spef``, ``rcs_model.sdc`` and that
+corner's libraries. They are ``core_clk`` to ``tx_clk`` (rise),
+``tx_data[0]``, ``rej_data[0]`` and ``scan_out[0]``, ``hclk`` to
+``hrdata[0]``, and the setup of ``rxa_data[0]``, ``rxb_data[0]``,
+``hwdata[0]`` and ``scan_in[0]``. Both sides are timed as the models were written: ideal
+edges at every input (the models' tables have no input slew axis), 10 fF on
+every output, no derate, no uncertainty, no input delays, and ``tx_clk`` as
+a plain output. A clock-to-output figure is the latest arrival at the output
+after the clock edge at the block's pin. A setup figure is the clock period
+less the worst setup slack from the input at zero input delay, which is the
+model's setup value. The table goes to ``readback.rst`` in the output folder.
+It is a record, not a limit, but a difference over 25 ps gives a ``WARN``
+line and a missing figure fails.
+
+On the final database of run route-6 (``runs/views_readback_route6.rst``)
+every view read back
+without a problem. Each flat session found 149 drivers without loads and no
+loaded driver without parasitics. The models and the database agreed within
+1.5 ps on all nine arcs at every corner, with the models 0.5 to 1.5 ps early
+on every clock-to-output arc. Run again at 20 ps on every input
+(``--slew 20``), the database moved and the models did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - largest difference, ideal edges (ps)
+     - largest difference, 20 ps input slew (ps)
+   * - SS
+     - 1.5 (``rej_data[0]``)
+     - 6.5 (``hrdata[0]``)
+   * - TT
+     - 1.4 (``rej_data[0]``)
+     - 5.4 (``hrdata[0]``)
+   * - FF
+     - 1.4 (``rej_data[0]``)
+     - 4.3 (``hrdata[0]``)
+
 Not covered yet
 ~~~~~~~~~~~~~~~
 
 - The skew tables come from ``scripts/check_clocks.py`` (``make clocks``), not
   from this driver.
-- On the final database of run route-3 the driver passed with the nine views
-  other than the GDS, which that run left out (``--no-gds``). It reported 170
-  drivers without parasitics in every session, which have not been examined
-  yet, and no net partly without.
+- Every session finds 149 drivers without parasitics, and the read-back
+  shows that none of them has a load: 147 dummy loads of the clock tree
+  (``clkload*``), the unused input ``htrans[0]``, and the clock buffer
+  ``clkbuf_5_13__f_core_clk``. The tree stage's bank-crossing step moved
+  that buffer's four loads to a copy on their side of a bank and left the
+  buffer in place without sinks.
+- The read-back matches a GDS label to its pin by name and position, not by
+  layer.
+- A bit of a bus that loses its pin group in a model still links, because the
+  bus type declares it. The read-back then fails only if that bit is among
+  the nine arcs it times, and ``scripts/views.py`` only if the corners differ.
+- The models have no input slew axis, so the arcs that they give hold for
+  ideal edges at the block's pins. The table above shows what 20 ps costs.
 - The reference registers of ``rcs_model.sdc`` are chosen near the mean
   arrival at SS and FF, and the TT model is written from the same file. On
   the final database of run route-3 they lay within 4.1 ps of the mean at TT
   (``rxa_clk`` and ``rxb_clk``, under 1 ps for the others), measured once in a
   TT session. The driver does not check this.
+
+Open items
+----------
+
+Release 1.0 is the database of run route-6. Its sign-off at commit 95bbaa4,
+with the pending list empty, ended in SIGNOFF PASS (release record). What
+remains is outside the sign-off's judgement, rests on estimates, or concerns
+a rebuild:
+
+- A clean rebuild of the same flow (run route-7) routed differently and
+  missed the data slew limit at SS by 3.6 ps on one net of 41 loads
+  (``net6909``, 323.6 against 320 ps). The same net reads 317.2 ps in
+  release 1.0. Views rebuilt from a new run must come with that run's own
+  sign-off.
+- Every figure that involves a macro rests on its typical-only Liberty view
+  and on the specification's macro power, so macro timing, power (53.5 mW, of
+  which 38.7 mW in the macros) and the IR drop (2.49%) are estimates.
+- The DRC check runs the deck on 63 of the die's 315 windows of 10 um, and
+  two further draws with other seeds judged no marker on the same GDS. No
+  run covered every window.
+- The models have no input slew axis and no derate, and no model of the
+  shift mode is written (Hand-off views).
+- The clock buffer ``clkbuf_5_13__f_core_clk`` has no sinks (Not covered
+  yet). It costs a little clock power and no timing.
+- Two surviving mutants of the sign-off draw (7 and 23) rest on hand
+  arguments in the specification (Surviving mutants). The other two are
+  proved equivalent.

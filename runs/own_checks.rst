@@ -82,7 +82,8 @@ chain of a netlist in Verilator, with cell models read from the Liberty files
 and all clocks at 10 ns, and expects each ``scan_out`` to give the input after
 exactly the chain's length, inverted once for each flop. It passed on
 stitched netlists after placement and after a clock tree without repair (168
-to 190 s). It has not run on a routed netlist yet. It failed on bad inputs:
+to 190 s), and on the routed netlist of run route-6 (205 s). It failed on bad
+inputs:
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +102,33 @@ to 190 s). It has not run on a routed netlist yet. It failed on bad inputs:
 The simulation has two states and no delays, so it checks the connections
 and polarity of the chains and leaves shift timing to the shift mode's static
 timing.
+
+Hand-off views read back
+------------------------
+
+``scripts/check_views.py`` (with ``flow/views_readback.tcl``) reads every view
+that ``scripts/views.py`` writes in a tool that uses it: the abstract with each
+model in OpenROAD on a wrapper instance, both SDC files against the netlist
+and the SPEF, and the GDS in KLayout, and it times nine port arcs of each model
+against the database (integration notes, Hand-off views). On the views of run
+route-6 it passed (``runs/views_readback_route6.rst``). It failed on broken
+copies of those views, one fault each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - ``rcs.sdc`` with ``rej_ready`` renamed
+     - ``FAIL rcs_sdc: 2 warnings of unmatched objects, first STA-0366 port 'rej_readx' not found.``
+   * - ``rcs.lef`` without the pin ``hsel``
+     - ``FAIL model_slow: port hsel has no pin in the abstract``, and the same at TT and FF
+   * - ``rcs.gds`` without the label ``hsel``
+     - ``FAIL rcs.gds has no label on 1 LEF signal pins, for example hsel``
+   * - ``rcs_fast.lib`` without the pin ``hsel``
+     - ORD-2002, ``no pin in the model`` and ``left open on u_rcs``, 3 problems
+
+A bus bit that loses its pin group in a model still links, because the bus
+type declares it, so the check fails then only if that bit is one of the nine
+timed arcs. It matches a GDS label to its pin by name and position, not by
+layer.
