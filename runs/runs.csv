@@ -14,3 +14,5 @@ route-3,GDS and whole sign-off,4,69692,10121.9,53.8,-2.3,-4.5,-1.5,0,0,route_thi
 route-4,GDS and whole sign-off,4,69604,10110.9,53.8,1.7,0.0,1.8,0,2,route_fourth.rst
 route-5,GDS and whole sign-off,4,63638,9665.1,53.8,1.6,0.0,1.6,0,2,route_fifth.rst
 route-6,GDS and whole sign-off,4,63596,9657.3,53.8,1.7,0.0,1.9,0,0,route_sixth.rst
+route-7,GDS and whole sign-off,4,63596,9657.3,53.8,1.8,0.0,1.8,0,0,release_1_0.rst
+release-1.0,route-6 database: whole sign-off and release bars,4,63596,9657.3,53.8,1.7,0.0,1.9,0,0,release_1_0.rst

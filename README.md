@@ -9,18 +9,22 @@ keeps the 1,024-account table over AHB-Lite. The block is one flat level in
 ASAP7 with eight memory macros (four 256x128 account banks and four
 128x64 register files), timed at 937.5 MHz at SS (0.63 V, 100 C).
 
-The design is **not signed off**. Run route-5 (flow of commit d675291, RTL
-3ca6e7f) met setup and hold in both modes at SS, TT and FF, the static IR
-drop (2.58%, estimate), LVS and the project's own clock tables, with
-`core_clk` at 303.4 ps insertion and 67.5 ps skew at SS. Its whole sign-off
-run still misses on one V1.S.2 and one M6.W.2 marker and on seven `rxb_clk`
-clock pins at 62.5 ps of slew at TT; these stand in `signoff/pending`, and
-commit 5447c29 changes the flow for each of them, not yet run to GDS. The
-target table below still gives route-4's figures except where route-5's
-record (`runs/route_fifth.rst`) says otherwise. Only a `signoff` run that
-ends in SIGNOFF PASS signs the block off.
+Release 1.0 is signed off. It is the database of run route-6, which
+`make signoff` built to GDS from a clean checkout of commit c1e616d (flow of
+commit 5447c29, RTL of commit 3ca6e7f). Run in that checkout at commit
+95bbaa4, which changes no flow input, `make signoff` found every stage up to
+date and ended in SIGNOFF PASS at `rcs`, with the pending list empty, and
+the project's own checks, the views and their read-back passed.
+`signoff run --release` on that build ended in SIGNOFF PASS as well. Setup and hold
+are met in both modes at SS, TT and FF, with `core_clk` at 301.6 ps of
+insertion and 56.9 ps of skew at SS. `runs/release_1_0.rst` records how.
 
-![Floorplan of run route-5: macros, cells by unit, pins by interface](runs/floorplan.png)
+A second clean build of the same flow (run route-7) routed differently and
+missed the data slew limit at SS on one 41-load net by 3.6 ps (323.6 against
+320 ps), so the flow does not yet repeat a pass. That net reads 317.2 ps in
+release 1.0.
+
+![Floorplan of release 1.0 (run route-6): macros, cells by unit, pins by interface](runs/floorplan.png)
 
 ## RTL freeze
 
@@ -35,67 +39,75 @@ that no reset had touched. It adds only flops that the assertions read.
 
 ## Targets and results
 
-Figures from run route-4 come from the flow of commit 2170c71 with the RTL of
-commit 3ca6e7f and its whole sign-off run.
+Every figure comes from release 1.0, the database of run route-6 (flow of
+commit 5447c29, RTL of commit 3ca6e7f, 8 threads), with the sign-off run and
+own checks of commit 95bbaa4.
 
-| target | limit | result | run, commit |
+| target | limit | result | source |
 |---|---|---|---|
-| throughput, both lanes at full rate | 416 orders per 1,000 cycles or more | 416.62 | bench `workload`, route-4 |
-| latency, last ingress beat to second egress beat | 24 core cycles or less | 21.5 | bench `latency`, route-4 |
-| bench runs | all pass | 11 of 11, and on both netlists from zeros, ones and three random starts | `signoff run`, route-4 |
-| mutants, overall and control logic | 85% and 70% | 93% (28 of 30) and 90% (18 of 20) | `signoff run`, route-4 |
-| coverage of lines and branches | 90% each | 99.6% and 99.4% | `signoff run`, route-4 |
-| protocol models | no error | no error in 5,859,260 (messages) and 7,645,218 (pipeline) states | `make model`, 11d3d19 |
-| outline | 3:2 at 54% starting utilization | core 204.12 x 136.08 um at 53.8% | route-4 |
-| setup at SS after routing, between registers | met | +9.6 ps | `signoff run`, route-4 |
-| hold after routing, every corner | met | +9.1 ps (FF) | `signoff run`, route-4 |
-| egress output budget, SS, TT and FF | met | +1.65 ps setup, +1.77 ps hold (SS) | `signoff run`, route-4 |
-| egress pin skew to tx_clk, SS and FF | 40 ps | every output 3.1 to 14.8 ps ahead | `make clocks`, route-4 |
-| core_clk insertion and skew, SS | 350 ps, 80 ps | 389.7 and 105.5 ps | `make clocks`, route-4 |
-| core_clk insertion and skew, FF | 350 ps, 80 ps | 260.5 and 87.2 ps | `make clocks`, route-4 |
-| rx insertion, skew and data spread, SS | 150 ps, 20 ps, 60 ps | rxa 53.3, 3.4, 3.4 ps; rxb 70.3, 6.2, 14.7 ps | `make clocks`, route-4 |
-| clock slew at TT | 60 ps | 56.6 ps | `signoff run`, route-4 |
-| data slew | within Liberty and SDC limits | met | `signoff run`, route-4 |
-| SLVT share of cells | 32% or less | 14.9% of 69,604 cells | `make clocks`, route-4 |
-| utilization after routing | reported | 60.7% (10,111 um2 of cells) | `make clocks`, route-4 |
-| scan shift through every chain | pass | 11 chains, 9,626 flops, pass | `make scan`, route-4 |
-| four-state run after reset | no unknown control output | pass | `make xprop`, route-4 |
-| router violations and DRC | none | 0 and 2 (V1.S.2) | `signoff run`, route-4 |
-| LVS | clean | pass | `signoff run`, route-4 |
-| static IR drop per rail | 3% or less | 4.20% (VDD) and 3.65% (VSS), estimate | `signoff run`, route-4 |
-| power at TT | reported | 53.7 mW, of which macros 38.8 mW, estimate | `signoff run`, route-4 |
-| cells | about 50,000 (estimate), at most 100,000 | 61,971 synthesized, 69,604 after routing | `signoff run`, route-4 |
+| throughput, both lanes at full rate | 416 orders per 1,000 cycles or more | 416.62 | bench `workload` in `signoff run` |
+| latency, last ingress beat to second egress beat | 24 core cycles or less | 21.5 | bench `latency` in `signoff run` |
+| bench runs | all pass | 17 of 17 items, and gate-level runs on both netlists (22 items) | `signoff run` |
+| mutants, overall and control logic | 85% and 70% | 93.3% and 90.0%; survivors 107 and 108 proved equivalent | `signoff run`, `make formal` |
+| coverage of lines and branches | 90% each | 99.6% and 99.4% | `signoff run` |
+| protocol models | no error | no error in 5,859,260 (messages) and 7,645,218 (pipeline) states | `make model`, commit 11d3d19 |
+| outline | 3:2 at 54% starting utilization | die 208.44 x 140.40 um, core 204.12 x 136.08 um at 53.8% | `signoff run` |
+| setup after routing, SS with 5% OCV | met | +1.75 ps (func), +713 ps (shift) | `signoff run` |
+| hold after routing, every corner | met | +1.86 ps (SS), +10.3 ps (FF) | `signoff run` |
+| egress pin skew to tx_clk, SS and FF | 40 ps | every output 9.6 to 14.9 ps (SS) and 3.3 to 8.9 ps (FF) ahead | `make clocks` |
+| core_clk insertion and skew, SS | 350 ps, 80 ps | 244.7 to 301.6 ps, skew 56.9 ps | `make clocks` |
+| core_clk insertion and skew, FF | 350 ps, 80 ps | 148.8 to 193.8 ps, skew 45.0 ps | `make clocks` |
+| rx insertion, SS | 150 ps | rxa 50.0 to 55.4 ps, rxb 65.8 to 70.9 ps | `make clocks` |
+| rx capture-flop skew, SS and FF | 20 ps | rxa 5.5 and 5.5 ps, rxb 5.1 and 5.2 ps | `make clocks` |
+| rx pin-to-flop data spread, SS and FF | 60 ps | rxa 3.2 and 1.7 ps, rxb 9.8 and 5.3 ps | `make clocks` |
+| clock slew at TT | 60 ps | 53.9 ps | `signoff run` |
+| data slew and capacitance | within Liberty and SDC limits | met | `signoff run` |
+| signal layers | M1 to M7 | M2 to M7 used | `signoff run` |
+| SLVT share of cells | 32% or less | 16.2% of 63,596 cells | `make clocks` |
+| utilization after routing | reported | 59.0% (9,657 um2 of cells) | `make clocks` |
+| scan shift through every chain | pass | 11 chains, 9,626 flops, pass | `make scan` |
+| four-state run after reset | no unknown control output | pass | `make xprop` |
+| router violations and judged DRC markers | none | 0 and 0 | `signoff run` |
+| LVS | clean | pass | `signoff run` |
+| static IR drop per rail | 3% or less | 2.49% (17.4 mV), estimate | `signoff run` |
+| power at TT | reported | 53.5 mW, of which macros 38.7 mW, estimate | `signoff run` |
+| cells | about 50,000 (estimate), at most 100,000 | 61,971 synthesized, 63,596 after routing | `signoff run` |
+| hand-off views | built and read back | 10 views, read back | `make views` |
 
 Timing, power and IR figures that involve the SRAM macros rest on their
 typical-only views (timing with a 10% derate) and are estimates. The run
-records in `runs/` (route_first to route_fourth) give the tool's lines and
-the causes.
+records in `runs/` give each run's tool lines and causes, and
+`runs/runs.csv` their figures.
 
-Open items stand in `signoff/pending`, one row each with its figure. These
-are known and not yet settled:
+What the sign-off leaves open, and what is known about the design beyond
+its checks:
 
-- The IR drop peaks at the register files. The power run adds the
-  specification's `power.macro_mw` (0.8 mW for a register file, 1.2 mW for a
-  bank) to each macro's own Liberty power, so it charges a register file 5.6
-  to 6.0 mW and a bank 3.9 mW, where the requirements assume 0.8 and 1.2 mW in
-  all. The macros' share of the 53.7 mW is 38.8 mW.
-- Two V1 corner spacings (V1.S.2) lie between clock-gate copies that stand in
-  neighbouring rows. The router's own rules do not hold this spacing, and no
-  repair has been tried on the routed database.
-- One leaf buffer of the `core_clk` tree (`clkbuf_leaf_105`) sits 36 um from
-  its driver, and its cell and input wire take 82 ps where its siblings take about 35 ps. It alone puts
-  insertion and skew over the targets.
-- The final stage changes flavors after detailed routing (25 cells for setup,
-  52 for the egress trim). This is the project's ECO step on the routed
-  database, and it moves no wire.
-- Four mutants survive the bench. Each changes no output under legal inputs
-  (specification, Surviving mutants); these are hand arguments checked by a
-  paired simulation, not proofs.
-- The repair after the clock tree inserted 7,536 hold buffers, most of them on
-  scan paths between leaves of different latency.
-- Three buffers that scan stitching left without loads stay in the netlist.
-- The shift mode has constraints among the hand-off views but no timing model
-  of its own (the functional models carry the scan arcs).
+- A rebuild can miss the data slew limit at SS. In run route-7 detailed
+  routing diverged from route-6's from its first iteration, and one net
+  (41 loads) read 323.6 ps against 320 ps, where the repair before routing
+  had estimated 267.7 ps. A repair on the routed wires was tried by hand on
+  that database and stopped in the detailed router (DRT-0206). The release
+  record gives the details.
+- The DRC check runs the deck on 63 of the die's 315 windows of 10 um.
+  Two further draws on the same GDS (`signoff run --only drc --seed 2` and
+  `--seed 3`) judged no marker either. The 33,066 markers of the 17 rules
+  that stock blocks break too are not judged.
+- The power run adds the specification's `power.macro_mw` to each macro's
+  own Liberty power, so it charges the macros more than the requirements
+  assume, and the IR figure is conservative for them.
+- Two surviving mutants (7 and 23) rest on hand arguments in the
+  specification (Surviving mutants), not on proofs.
+- The final stage changes flavors after detailed routing (19 cells for
+  setup, 53 for the egress trim). This is the project's ECO step on the
+  routed database, and it moves no wire.
+- 2,142 hold buffers (156 um2) stand in the final netlist, 2,051 of them
+  from the repair after the clock tree (`scripts/hold_buffers.tcl`).
+- The bank-crossing step of the tree stage leaves one clock buffer
+  (`clkbuf_5_13__f_core_clk`) without sinks, after it moved their four
+  loads to a copy on the other side of a bank.
+- The shift mode has constraints among the hand-off views but no timing
+  model of its own (the functional models carry the scan arcs), and the
+  models have no input slew axis (integration notes, Hand-off views).
 
 ## Layout of the repository
 
@@ -117,7 +129,8 @@ are known and not yet settled:
 The project needs these tools as they are installed on the build machine:
 `signoff` (the project's sign-off), OpenROAD-flow-scripts with the ASAP7
 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
-Verilog, Python 3, and rumur (Debian package) for `make model`.
+Verilog, Python 3, KLayout's Python module (`$PYTHON_EXE`) for the views' read-back
+and the pictures, SymbiYosys for `make formal`, and rumur (Debian package) for `make model`.
 
 ## Commands
 
@@ -129,7 +142,7 @@ Verilog, Python 3, and rumur (Debian package) for `make model`.
 | `make place` | the flow through placement; a stage reruns only when the content of its inputs changes |
 | `make gds` | the flow to GDS |
 | `make checks` | the project's own checks on the final design: the four-state run (`make xprop`), the scan shift through every chain (`make scan`) and the clock and skew tables at SS and FF (`make clocks`) |
-| `make views` | the hand-off views (abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes, GDS) from the final database |
+| `make views` | the hand-off views (abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes, GDS) from the final database, each then read back by a tool that uses it |
 | `make signoff` | from a clean checkout: the flow to GDS, a whole sign-off run, the own checks and the hand-off views |
 
 `build/` holds every result and may be a link to a cache folder.
