@@ -4,17 +4,17 @@ rcs,bench_orders_per_kcycle,416.62
 rcs,bench_single_bank_orders_per_kcycle,416.6
 rcs,bench_workload_window_end_ns,15245
 rcs,bench_workload_window_start_ns,7052
-rcs,cell_area_um2,9665.11
+rcs,cell_area_um2,9657.27
 rcs,core_area_um2,27776.6
 rcs,die_area_um2,29265
 rcs,excepted_endpoints,1782
 rcs,exceptions,18
-rcs,hold_slack_ns,0.001633
+rcs,hold_slack_ns,0.001858
 rcs,max_delays_ns,1
 rcs,multicycles,-1
 rcs,period_ns,1.06667
-rcs,power_mw,53.5536
-rcs,setup_slack_ns,0.00158
+rcs,power_mw,53.5068
+rcs,setup_slack_ns,0.001745
 rcs,synth_cells,61971
-rcs,timed_endpoints,41966
-rcs,wire_length_um,605906
+rcs,timed_endpoints,41946
+rcs,wire_length_um,608075
