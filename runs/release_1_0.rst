@@ -99,3 +99,15 @@ session, where the global router's state is loaded, or to repair such nets
 before routing against a tighter slew target in the flow's constraints. Both
 need a clean build to judge, which has not been run. Until then a rebuild of
 release 1.0 can miss this limit by a few ps.
+
+Follow-up: run route-8
+~~~~~~~~~~~~~~~~~~~~~~
+
+The second attempt named above was taken. The load slew is now repaired
+before routing, at the end of the global-route stage, against the target of
+``SLEW_MARGIN`` (``flow/grt_post.tcl``); the hand repair on the routed
+wires was not pursued. ``make signoff`` from a clean checkout of commit
+b0124c4 (run route-8) ended in SIGNOFF PASS, with the worst data slew at SS
+at 285.5 ps, and every own check, the views and their read-back passed
+(run record route_eighth). Release 1.0 stays route-6's database.
+

@@ -16,3 +16,4 @@ route-5,GDS and whole sign-off,4,63638,9665.1,53.8,1.6,0.0,1.6,0,2,route_fifth.r
 route-6,GDS and whole sign-off,4,63596,9657.3,53.8,1.7,0.0,1.9,0,0,route_sixth.rst
 route-7,GDS and whole sign-off,4,63596,9657.3,53.8,1.8,0.0,1.8,0,0,release_1_0.rst
 release-1.0,route-6 database: whole sign-off and release bars,4,63596,9657.3,53.8,1.7,0.0,1.9,0,0,release_1_0.rst
+route-8,GDS and whole sign-off,4,63602,9659.0,53.8,1.8,0.0,1.8,0,0,route_eighth.rst

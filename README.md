@@ -21,8 +21,13 @@ insertion and 56.9 ps of skew at SS. `runs/release_1_0.rst` records how.
 
 A second clean build of the same flow (run route-7) routed differently and
 missed the data slew limit at SS on one 41-load net by 3.6 ps (323.6 against
-320 ps), so the flow does not yet repeat a pass. That net reads 317.2 ps in
-release 1.0.
+320 ps). The global-route stage now repairs load slew against the
+`SLEW_MARGIN` target at its end (`flow/grt_post.tcl`), and run route-8, one
+`make signoff` from a clean checkout of commit b0124c4, ended in SIGNOFF PASS
+at `rcs` with every own check, the views and their read-back passing; its
+worst data slew at SS is 285.5 ps. Its other figures lie within 0.6 ps
+(slacks and clock figures) and 0.1% (cells, wire, power) of release 1.0's
+(`runs/route_eighth.rst`).
 
 ![Floorplan of release 1.0 (run route-6): macros, cells by unit, pins by interface](runs/floorplan.png)
 
@@ -82,12 +87,12 @@ records in `runs/` give each run's tool lines and causes, and
 What the sign-off leaves open, and what is known about the design beyond
 its checks:
 
-- A rebuild can miss the data slew limit at SS. In run route-7 detailed
-  routing diverged from route-6's from its first iteration, and one net
-  (41 loads) read 323.6 ps against 320 ps, where the repair before routing
-  had estimated 267.7 ps. A repair on the routed wires was tried by hand on
-  that database and stopped in the detailed router (DRT-0206). The release
-  record gives the details.
+- Two builds of one commit can route differently: the tree stage ordered
+  the egress flops by odb handle, so the tree databases of routes 6, 7 and 8
+  differ from one placed database. Ordering them by name gave one tree
+  database in three runs, but that change has not yet been through a whole
+  sign-off run and is not on main (`runs/route_eighth.rst`). Each build
+  therefore needs its own sign-off run; route-8's passed.
 - The DRC check runs the deck on 63 of the die's 315 windows of 10 um.
   Two further draws on the same GDS (`signoff run --only drc --seed 2` and
   `--seed 3`) judged no marker either. The 33,066 markers of the 17 rules
