@@ -229,14 +229,25 @@ foreach bterm [$block getBTerms] {
   lappend egress_clock_pins [[$driver getInst] findITerm CLK]
   lappend egress_outputs [list $driver $path_input]
 }
-set egress_clock_pins [lsort -unique $egress_clock_pins]
+# Lists of odb objects are ordered by name, never by the handles' text, which
+# holds memory addresses: sorted by handle, the side buffers below took
+# their names in a different order in each run, and runs route-6, route-7 and
+# route-8 built three different trees from one placed database.
+proc by_inst_name { iterms } {
+  set named [dict create]
+  foreach iterm $iterms {
+    dict set named "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm
+  }
+  return [lmap name [lsort [dict keys $named]] { dict get $named $name }]
+}
+set egress_clock_pins [by_inst_name $egress_clock_pins]
 puts "Egress column: [llength $egress_outputs] ports from [llength $egress_clock_pins] flops"
 
 # Whatever else an output flop drives, its scan chain above all, hangs
 # behind a small buffer at the flop, so that every flop sees the same load
 # whatever the chain order.
 set path_inputs [lmap output $egress_outputs { lindex $output 1 }]
-foreach driver [lsort -unique [lmap output $egress_outputs { lindex $output 0 }]] {
+foreach driver [by_inst_name [lmap output $egress_outputs { lindex $output 0 }]] {
   set side_loads {}
   foreach iterm [[$driver getNet] getITerms] {
     if { [$iterm isInputSignal] && [lsearch -exact $path_inputs $iterm] < 0 } {
