@@ -728,10 +728,11 @@ a rebuild:
   missed the data slew limit at SS by 3.6 ps on one net of 41 loads
   (``net6909``, 323.6 against 320 ps). The global-route stage now repairs
   load slew against the margin's target, and a clean build with it (run
-  route-8) ended in SIGNOFF PASS with 285.5 ps at worst. Builds of one
-  commit can still route differently (the tree stage's order of the egress
-  flops, run record route_eighth), so views rebuilt from a new run must come
-  with that run's own sign-off.
+  route-8) ended in SIGNOFF PASS with 285.5 ps at worst. The tree stage
+  now orders the egress flops by name, after which three tree runs gave one
+  database and a clean build (run route-9) passed as well (run record
+  route_eighth). Views rebuilt from a new run must still come with that
+  run's own sign-off.
 - Every figure that involves a macro rests on its typical-only Liberty view
   and on the specification's macro power, so macro timing, power (53.5 mW, of
   which 38.7 mW in the macros) and the IR drop (2.49%) are estimates.

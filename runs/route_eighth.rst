@@ -79,6 +79,14 @@ addresses, so the egress side buffers took their names in a different order
 in each run; the names differ, the set of locations does not. Ordering them
 by instance name made two tree-stage runs from that placed database give one
 database (sha1 00fb2210), and a third run, at 8 threads, gave it again. That
-change is not in commit b0124c4 and is not yet part of a whole sign-off
-run; until it is, two builds of one commit can differ in routing, and
-route-8's pass is one build's.
+change is commit a7d83f1 (on main as 7cdc1ef, with the same flow inputs).
+
+Run route-9 is ``make signoff`` in a clean clone of a7d83f1, on 8 threads,
+run as ``scripts/flow_stage.py grt`` and then ``make signoff``, which found
+the first five stages up to date. Its placed database is route-6's (sha1
+5f0628c4) and its tree database is the one that the two trial runs gave
+(sha1 00fb2210). It ended in SIGNOFF PASS at ``rcs`` (29 passed), with
+setup +1.81 ps and hold +1.76 ps at SS, hold +8.89 ps at FF, worst data
+slew 287.1 ps at SS, clock slew 54.1 ps at TT, IR 2.49% and 2.39%, 53.5 mW,
+63,602 cells, 0 router violations and 0 judged DRC markers (33,167 stock
+markers). The own checks ran after it; see the run table for their result.

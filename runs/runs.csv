@@ -17,3 +17,4 @@ route-6,GDS and whole sign-off,4,63596,9657.3,53.8,1.7,0.0,1.9,0,0,route_sixth.r
 route-7,GDS and whole sign-off,4,63596,9657.3,53.8,1.8,0.0,1.8,0,0,release_1_0.rst
 release-1.0,route-6 database: whole sign-off and release bars,4,63596,9657.3,53.8,1.7,0.0,1.9,0,0,release_1_0.rst
 route-8,GDS and whole sign-off,4,63602,9659.0,53.8,1.8,0.0,1.8,0,0,route_eighth.rst
+route-9,GDS and whole sign-off,4,63602,9659.0,53.8,1.8,0.0,1.8,0,0,route_eighth.rst

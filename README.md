@@ -87,12 +87,14 @@ records in `runs/` give each run's tool lines and causes, and
 What the sign-off leaves open, and what is known about the design beyond
 its checks:
 
-- Two builds of one commit can route differently: the tree stage ordered
-  the egress flops by odb handle, so the tree databases of routes 6, 7 and 8
-  differ from one placed database. Ordering them by name gave one tree
-  database in three runs, but that change has not yet been through a whole
-  sign-off run and is not on main (`runs/route_eighth.rst`). Each build
-  therefore needs its own sign-off run; route-8's passed.
+- Builds before commit 7cdc1ef could route differently from one commit:
+  the tree stage ordered the egress flops by odb handle, so the tree
+  databases of routes 6, 7 and 8 differ from one placed database. Ordered by
+  name, three tree runs gave one database, and run route-9 (a clean build of
+  that change) ended in SIGNOFF PASS (`runs/route_eighth.rst`). Repeatability was
+  checked at the tree stage (three runs) and at global route (two runs from
+  route-7's tree database, same database); detailed routing from one
+  database was not run twice.
 - The DRC check runs the deck on 63 of the die's 315 windows of 10 um.
   Two further draws on the same GDS (`signoff run --only drc --seed 2` and
   `--seed 3`) judged no marker either. The 33,066 markers of the 17 rules
