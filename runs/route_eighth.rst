@@ -89,4 +89,6 @@ the first five stages up to date. Its placed database is route-6's (sha1
 setup +1.81 ps and hold +1.76 ps at SS, hold +8.89 ps at FF, worst data
 slew 287.1 ps at SS, clock slew 54.1 ps at TT, IR 2.49% and 2.39%, 53.5 mW,
 63,602 cells, 0 router violations and 0 judged DRC markers (33,167 stock
-markers). The own checks ran after it; see the run table for their result.
+markers). The four-state run, the scan shift, the clock tables (84 judged figures),
+the mutant proofs (both proved, both broken tasks failed as they must), the
+views and their read-back then passed, and ``make signoff`` returned 0.
