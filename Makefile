@@ -6,7 +6,7 @@ CORES ?= 8
 RESULTS := build/flow/results/asap7/rcs/base
 MODELS := $(wildcard model/*.m)
 
-.PHONY: help model formal check-cases bench function coverage place early check-floorplan ci gds views picture xprop scan clocks checks signoff clean
+.PHONY: help model formal check-cases bench function coverage place early check-floorplan ci gds views picture xprop scan clocks checks eco-source eco-bench eco eco-signoff eco-xprop eco-scan eco-clocks eco-views eco-checks signoff clean
 
 help:
 	@echo "make model            Murphi models (outside CI)"
@@ -18,6 +18,8 @@ help:
 	@echo "make views            hand-off views from the final database"
 	@echo "make picture          floorplan picture of the final database"
 	@echo "make checks           the project's own checks on the final design"
+	@echo "make eco              the sell-only ECO on the routed base database"
+	@echo "make eco-checks       the own checks and the views on the ECO's database"
 	@echo "make signoff          everything from a clean checkout, then signoff and the own checks"
 
 # PROTOCOL MODELS
@@ -93,14 +95,54 @@ clocks: gds
 
 checks: xprop scan clocks formal
 
+# SELL-ONLY ECO
+# The frozen RTL and flow build the base. The ECO's patches apply to a copy
+# of the sources, and eco/sell_only/eco.tcl changes the routed base database.
+ECO_DIR := build/eco/sell_only
+ECO_RESULTS := $(ECO_DIR)/flow/results/asap7/rcs/sell_only
+
+eco-source:
+	$(PYTHON) scripts/eco_source.py sell_only --out $(ECO_DIR)/src
+
+# The ECO's bench on the patched RTL, as CI runs it
+eco-bench: eco-source
+	signoff run signoff/rcs_sell_only.toml --only lock,design,bench --out build/signoff/eco_bench
+
+eco: gds
+	$(PYTHON) scripts/eco_run.py sell_only --cores $(CORES)
+
+eco-signoff: eco
+	signoff run signoff/rcs_sell_only.toml --out build/signoff/rcs_sell_only
+
+eco-xprop: eco
+	$(PYTHON) scripts/check_xprop.py --rtl $(ECO_DIR)/src/rtl --work $(ECO_DIR)/xprop
+
+eco-scan: eco
+	$(PYTHON) scripts/check_scan.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt
+
+eco-clocks: eco
+	$(PYTHON) scripts/check_clocks.py $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef \
+	  --work $(ECO_DIR)/clock_tables --out $(ECO_DIR)/clock_tables/tables.rst
+
+eco-views: eco
+	$(PYTHON) scripts/views.py $(ECO_RESULTS)/6_final.odb --out $(ECO_DIR)/views
+	$(PYTHON_EXE) scripts/check_views.py $(ECO_DIR)/views --out $(ECO_DIR)/views/readback
+
+eco-checks: eco-xprop eco-scan eco-clocks eco-views
+
 # CI
-ci: check-cases function coverage early check-floorplan
+ci: check-cases function coverage early check-floorplan eco-bench
 
 # SIGN-OFF
 # The own checks run even when sign-off is open, and a miss in either fails.
+# Release 1.1 is the base with the ECO applied, so the own checks and the
+# views are made on the ECO's database. Both sign-off runs and the checks run
+# even when an earlier one fails, and any miss fails the target.
 signoff: gds
-	signoff run signoff/rcs.toml --out build/signoff/rcs; verdict=$$?; \
-	$(MAKE) -k checks views && exit $$verdict
+	signoff run signoff/rcs.toml --out build/signoff/rcs; base=$$?; \
+	$(MAKE) eco && { signoff run signoff/rcs_sell_only.toml --out build/signoff/rcs_sell_only; eco=$$?; } || eco=1; \
+	$(MAKE) -k eco-checks formal; checks=$$?; \
+	test $$base -eq 0 && test $$eco -eq 0 && test $$checks -eq 0
 
 clean:
-	rm -rf build/flow build/signoff build/model
+	rm -rf build/flow build/signoff build/model build/eco

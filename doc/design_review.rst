@@ -182,3 +182,65 @@ specification (Protocol models).
        must rewrite the exposures before it enables them again.
      - ``reset_alone``.
      - pass: ``reset_alone`` passed
+
+Sell-only ECO
+-------------
+
+The sell-only change of release 1.1 was reviewed in the same way, against
+the interface specification and the landed design, before the ECO was built.
+Its rows have the prefix EC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - EC-01
+     - The window keeps two reason bits per entry and in the commit stage, so
+       a lane's reason 5 (binary 101) would reach the reject report as 1.
+       The lanes never receive the order's side, so they cannot form the
+       check at all.
+     - high
+     - Dispatch sends the side to every lane, and the reason is three bits
+       wide from the lanes through the entries to the commit stage, whose
+       zero test takes all three bits.
+     - Directed sell-only cases in each lane of the patched bench, and the
+       ECO's sign-off (bench on RTL and netlists, equivalence of the ECO's
+       database with the patched RTL).
+     - open
+   * - EC-02
+     - The routed database of release 1.0 is not committed, and a clean build
+       gives the current flow's database, so an ECO written against object
+       names or coordinates of one build fails or changes the wrong cells on
+       another.
+     - high
+     - The ECO starts from the routed database that the same ``make`` run
+       builds, finds every object by query on RTL register names and their
+       connections, and records the start database's SHA-1.
+     - ``make eco`` from a clean build, and a second ECO run from the same
+       start database compared with the first.
+     - open
+   * - EC-03
+     - Release 1.0 left flags bit 121 free and the bench writes the flags at
+       random, so about half of the enabled accounts would become sell-only
+       and the workload would measure a different mix.
+     - medium
+     - The bench sets bit 121 at a stated rate of its own and writes bits
+       127:122 as 0. The workload still measures the throughput.
+     - ``workload`` and ``single_bank`` of the patched bench.
+     - open
+   * - EC-04
+     - Mask bit 4 replaces the whole flags byte, so software that writes
+       bit 121 alone clears the enable bit 120 and disables the account.
+     - low
+     - The interface specification gives the flag change as a read, a change
+       of the one bit and a write with mask bit 4.
+     - The patched bench's flag-change run, which makes an account sell-only
+       and back while its orders flow.
+     - open
+

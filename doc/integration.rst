@@ -311,9 +311,20 @@ After the power-up reset:
    contents after power-up, so we advise writing all 1,024 records and
    leaving unused accounts disabled (flags bit 0 at 0). For each record, set
    TBL_ACCOUNT, TBL_DATA0 to TBL_DATA3 and TBL_MASK (0x1F), then write 2 to
-   TBL_CMD.
+   TBL_CMD. From release 1.1 the flags byte (bits 127:120, in TBL_DATA3
+   bits 31:24) carries the enable in bit 0 and sell-only in bit 1, and its
+   other bits must be 0.
 4. Make sure both aggregators are sending orders or heartbeats.
 5. Write CTRL to 0x3 to enable both lanes.
+
+To make a running account sell-only, or to lift it, software reads the
+record (write 1 to TBL_CMD), changes flags bit 1 in TBL_DATA3 (bit 25), and
+writes it back with TBL_MASK at 0x10. Mask bit 4 replaces the whole flags
+byte, so the read must come first: a write of the sell-only bit alone would
+also clear the enable bit. Orders never change the flags, so nothing can
+change them between the read and the write. From release 1.1 a buy on a
+sell-only account leaves on the reject report with reason 5, and release 1.0
+ignores the bit.
 
 A table command holds the bus with wait states until it has taken effect,
 which can include waiting for every order of its account already in the check
@@ -468,7 +479,8 @@ database of the flow (``6_final.odb``) by ``scripts/views.py``, which runs
        uses blocked over the whole outline
    * - ``rcs_slow.lib``, ``rcs_typical.lib``, ``rcs_fast.lib``
      - timing models of the cell ``rcs`` at SS (0.63 V, 100 C), TT (0.7 V,
-       25 C) and FF (0.77 V, 0 C), all in the functional mode
+       25 C) and FF (0.77 V, 0 C), all in the functional mode, with every
+       port arc over input slew and output load
    * - ``rcs.v``
      - netlist with the scan chains, without taps, fillers and decaps
    * - ``rcs.spef``
@@ -487,14 +499,23 @@ and the abstract. Four sessions then run side by side. Each model is written
 in a session that loads its own corner alone, because with several corners
 loaded the fast model takes the slow clock-to-output. The TT session loads the
 platform's typical lists for LVT, RVT and SLVT and the macros' Liberty. The
-fourth session loads SS and FF again and writes the shift SDC.
+fourth session loads SS and FF again and writes the shift SDC. Each model
+session times the whole block at 36 points of slew and load (Timing models),
+so the model sessions take most of the run. On the database of a clean base
+build (``6_final.odb``, sha1 30b93726) the driver took 32 minutes with four
+threads, of which the shared session took 2.5 minutes and each model session
+about 30 minutes on one thread.
 
 The driver fails when a view is missing or empty, when a session exits with an
 error, runs past its time-out or gives no annotation report, and when a cell
 of the database has no Liberty view in a session. It also fails when the
 abstract, the netlist or a model has other pins than the database's 321
 signal terminals (and VDD and VSS), when a net is named like an instance,
-which no Verilog reader accepts, and when a model holds a negative delay. The
+which no Verilog reader accepts, and when a model holds a negative delay. A
+model also fails when it keeps a table of ``write_timing_model``, when a
+table lacks its slew or load axis, and when a check value at the first data
+slew lies more than 0.01 ps from the value that ``write_timing_model`` gives
+at the same slews. The
 TT and FF models must have exactly the pins, clocks and arcs of the SS model,
 and ``rcs_shift.sdc`` the clocks and constrained ports of ``rcs.sdc``, with
 ``scan_en`` held at 1.
@@ -527,36 +548,98 @@ Constraints and parasitics
 Timing models
 ~~~~~~~~~~~~~
 
+Every port arc of the models is a table over the input slew and the output
+load, timed in the database itself at the model's corner. The figures below
+are from the views of a clean base build (``6_final.odb``, sha1 30b93726),
+read from the tables at the slew given on ``core_clk``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 20 20 20 20
 
    * - model
-     - ``core_clk`` clock tree path, rise (ps)
-     - ``tx_clk`` rise after ``core_clk``, 10 fF (ps)
+     - ``core_clk`` clock tree path, rise, 5 ps (ps)
+     - the same at 40 ps (ps)
+     - ``tx_clk`` rise after ``core_clk``, 5 ps and 10 fF (ps)
+     - the same at 40 ps and 10 fF (ps)
    * - ``rcs_slow.lib``
-     - 193 to 258
-     - 337
+     - 194 to 260
+     - 201 to 266
+     - 338
+     - 345
    * - ``rcs_typical.lib``
-     - 149 to 204
-     - 256
+     - 150 to 205
+     - 155 to 210
+     - 257
+     - 261
    * - ``rcs_fast.lib``
-     - 125 to 174
-     - 209
+     - 126 to 176
+     - 129 to 179
+     - 210
+     - 213
 
-The figures are from the views of run route-6. The egress slack on a
-wrapper around each model, with ``tx_clk`` generated on the instance's pin
-and the egress constraints of ``rcs.sdc`` (without derate and uncertainty),
-was read once in OpenSTA, on the models of run route-3: 45 and 22 ps of
-setup and hold slack at SS, 43 and 27 ps at TT, 41 and 30 ps at FF. It was
-not repeated on the release views.
+The egress slack on a wrapper around each model, with ``tx_clk`` generated
+on the instance's pin and the egress constraints of ``rcs.sdc`` (without
+derate and uncertainty), was read once in OpenSTA, on the models of run
+route-3: 45 and 22 ps of setup and hold slack at SS, 43 and 27 ps at TT, 41
+and 30 ps at FF. It was not repeated on later views.
 
+``write_timing_model`` (OpenSTA's ``make_timing_model``) cannot give these
+tables. Its only options are ``-scene``, ``-library_name`` and
+``-cell_name``. It times every input at the one slew that the session sets,
+writes each setup and hold value as a single number, and gives an output arc
+a single axis, the load axis of the cell that drives the pin (1.44 to 92.2 fF
+or 2.88 to 184 fF here). Along that axis it adds the driver's own change of
+delay to the path, without the wire, and it gives the output pin the block's
+internal load as its capacitance (up to 18.8 fF on ``hrdata``). Each model
+session therefore keeps the pins, the arcs and the clock tree paths of the
+stock model and writes every table itself:
+
+- The slew axis has the kit's own steps, 5, 10, 20, 40, 80 and 160 ps, and
+  the load axis 1, 2.5, 5, 10, 20 and 40 fF. With the BUFx4 driver of the
+  port budgets, the pins see 11 to 24 ps on the data inputs and 32 to 63 ps
+  on the clock inputs at SS (database 30b93726, ``rcs.sdc``), so 160 ps
+  leaves room for a chip route in front of a pin. The loads reach four times
+  the 10 fF of the port budgets. Beyond either axis the chip's timer
+  extrapolates.
+- At each point the clock inputs get one slew, the other inputs another, and
+  every output one load, and the whole block is timed. All 36 pairs of clock
+  and data slew are timed, and each data slew goes with one load, since no
+  arc depends on both. A combinational arc would, so its stock table would
+  stay and the driver would fail. The block has none.
+- A setup or hold value is taken as ``write_timing_model`` takes it: the data
+  arrival less the clock latency at the register, plus the register's own
+  setup, or the reverse for hold, the largest over every register that the
+  input reaches. Each input is launched at time 0 from a virtual copy of its
+  clock, which the exceptions between the real clocks leave alone, and has a
+  path group of its own for each edge, so that one search finds the worst
+  path of every input. The table runs over the input's slew
+  (``constrained_pin_transition``) and the clock input's slew
+  (``related_pin_transition``).
+- A clock-to-output value is the latest arrival at the pin after the
+  launching edge at the block's pin, and the transition table holds the slew
+  at the pin. Both run over the clock input's slew and the load.
+- The clock tree paths come from ``write_timing_model`` itself, written once
+  at each clock slew, and run over that slew.
+- Output pins carry no capacitance, because the tables hold the block's own
+  wire and count only the load outside.
+- At the first data slew every check value must match ``write_timing_model``
+  at each clock slew. On database 30b93726 the 3,240 values of each model
+  matched within 0.0013 ps.
+- OpenSTA kept old figures after a new load or slew in the same session. On
+  this build's clock tree database with estimated parasitics, ``tx_data[0]``
+  kept its 5 fF arrival (412.7 ps) after the load went to 30 fF, where a
+  fresh session gave 414.5 ps, and ``tx_clk`` kept its arrival after a new
+  clock slew. The sessions therefore read the SPEF again before every point,
+  which times the block afresh and costs most of their run time.
 - The models are written without the SDC's driving cells, because
   ``write_timing_model`` counts a clock port's driving cell into every arc.
-  Every arc starts at the block's pin, and the chip's own drivers come on top.
+  Every arc starts at the block's pin, and the chip's drivers enter through
+  the slew at the pin.
 - The models carry no OCV derate and no clock uncertainty.
   ``write_timing_model`` ignores ``set_timing_derate``, and a late derate of
-  2.0 on every cell gave the same TT model. The block meets its own timing
+  2.0 on every cell gave the same TT model. The model sessions unset the
+  derates before they time the tables. The block meets its own timing
   with 5% derates (10% on the macros), and the chip's derate on the cell
   ``rcs`` stands for that.
 - The macros have only a typical view, which the block's own timing derates
@@ -566,8 +649,9 @@ not repeated on the release views.
   every macro pin that a port reaches is a clock pin on the ``core_clk`` tree,
   so the macros enter the models only as sinks of that tree.
 - Each clock input carries its insertion as ``min_clock_tree_path`` and
-  ``max_clock_tree_path``. Without derate and driving cell these read below the
-  insertion in the block's clock tables, which include both.
+  ``max_clock_tree_path`` over its slew. Without derate these read below the
+  insertion in the block's clock tables, which include the derate and the
+  driving cell.
 - The reset pins have setup arcs to their own clocks, from the 1 ns bound on
   the route to each synchronizer, and no hold arcs. At the chip they stay
   asynchronous, as set out under Resets.
@@ -611,8 +695,9 @@ it, with ``scripts/check_views.py`` and ``flow/views_readback.tcl``:
 
    $PYTHON_EXE scripts/check_views.py build/views --out build/views/readback
 
-The check runs eight OpenROAD sessions of one thread each, four at a time,
-and opens the layout with KLayout, so it runs in the kit's Python.
+The check runs 26 OpenROAD sessions of one thread each, four at a time,
+and opens the layout with KLayout, so it runs in the kit's Python. On the
+views of database 30b93726 it took 4 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -633,8 +718,8 @@ and opens the layout with KLayout, so it runs in the kit's Python.
        libraries
      - an object that the file names is not found
    * - ``rcs.v``, ``rcs.spef``
-     - the two sessions above and one session per corner with
-       ``rcs_model.sdc``
+     - the two sessions above and one session per corner and point of slew
+       and load with ``rcs_model.sdc``
      - a cell has no Liberty view, or a driver with loads lacks parasitics
        in whole or in part
    * - ``rcs.gds``
@@ -657,40 +742,61 @@ itself, timed as ``rcs.v`` with ``rcs.spef``, ``rcs_model.sdc`` and that
 corner's libraries. They are ``core_clk`` to ``tx_clk`` (rise),
 ``tx_data[0]``, ``rej_data[0]`` and ``scan_out[0]``, ``hclk`` to
 ``hrdata[0]``, and the setup of ``rxa_data[0]``, ``rxb_data[0]``,
-``hwdata[0]`` and ``scan_in[0]``. Both sides are timed as the models were written: ideal
-edges at every input (the models' tables have no input slew axis), 10 fF on
-every output, no derate, no uncertainty, no input delays, and ``tx_clk`` as
-a plain output. A clock-to-output figure is the latest arrival at the output
-after the clock edge at the block's pin. A setup figure is the clock period
-less the worst setup slack from the input at zero input delay, which is the
-model's setup value. The table goes to ``readback.rst`` in the output folder.
-It is a record, not a limit, but a difference over 25 ps gives a ``WARN``
-line and a missing figure fails.
+``hwdata[0]`` and ``scan_in[0]``. Each arc is timed at two input slews and
+two loads. 20 ps and 10 fF lie on the models' axes, and 60 ps and 30 fF
+between two of their points, so that the interpolation is checked as well.
+Both sides get the one slew at every input, clock inputs included, the one
+load on every output, no derate, no uncertainty, no input delays, and
+``tx_clk`` as a plain output. A clock-to-output figure is the latest arrival
+at the output after the clock edge at the block's pin. A setup figure is the
+clock period less the worst setup slack from the input at zero input delay,
+which is the model's setup value. The table goes to ``readback.rst`` in the
+output folder. A difference over 3 ps fails, and so does a missing figure.
 
-On the final database of run route-6 (``runs/views_readback_route6.rst``)
-every view read back
-without a problem. Each flat session found 149 drivers without loads and no
-loaded driver without parasitics. The models and the database agreed within
-1.5 ps on all nine arcs at every corner, with the models 0.5 to 1.5 ps early
-on every clock-to-output arc. Run again at 20 ps on every input
-(``--slew 20``), the database moved and the models did not.
+On the views of database 30b93726 every view read back without a problem.
+Each flat session found 149 drivers without loads and no loaded driver
+without parasitics. On the axes' own points the models matched the database
+within 0.05 ps. Between points they were up to 0.9 ps early (``tx_clk`` at
+60 ps and 30 fF), the error of interpolating linearly between the axes'
+points.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 20 20 20 20
 
    * - corner
-     - largest difference, ideal edges (ps)
-     - largest difference, 20 ps input slew (ps)
+     - 20 ps, 10 fF (ps)
+     - 20 ps, 30 fF (ps)
+     - 60 ps, 10 fF (ps)
+     - 60 ps, 30 fF (ps)
    * - SS
-     - 1.5 (``rej_data[0]``)
-     - 6.5 (``hrdata[0]``)
+     - 0.0
+     - -0.5 (``tx_clk``)
+     - -0.4 (``tx_clk``)
+     - -0.9 (``tx_clk``)
    * - TT
-     - 1.4 (``rej_data[0]``)
-     - 5.4 (``hrdata[0]``)
+     - 0.0
+     - -0.5 (``tx_clk``)
+     - -0.3 (``tx_clk``)
+     - -0.8 (``tx_clk``)
    * - FF
-     - 1.4 (``rej_data[0]``)
-     - 4.3 (``hrdata[0]``)
+     - 0.0
+     - -0.5 (``tx_clk``)
+     - +0.3 (``scan_in[0]`` setup)
+     - -0.7 (``tx_clk``)
+
+The table gives the largest difference, model less database, over the nine
+arcs. The 1.0 models (run route-6, ``runs/views_readback_route6.rst``) had no
+slew axis. They matched the database within 1.5 ps at ideal edges and 10 fF,
+and were off by up to 6.5 ps (``hrdata[0]`` at SS) at 20 ps.
+
+A wrong table fails the check. In a copy of these views whose
+``rcs_slow.lib`` had every table value scaled by 1.05, the read-back ended
+in ``READBACK FAIL: 28 problems``, for example ``core_clk to tx_clk, rise at
+20 ps and 10 fF: model 358.3 ps, database 341.2 ps, +17.1 ps apart``. The
+eight SS rows that passed were the setup arcs of ``rxa_data[0]`` and
+``rxb_data[0]``, whose values of 10 to 15 ps moved by less than 3 ps, and
+every TT and FF row passed.
 
 Not covered yet
 ~~~~~~~~~~~~~~~
@@ -708,8 +814,10 @@ Not covered yet
 - A bit of a bus that loses its pin group in a model still links, because the
   bus type declares it. The read-back then fails only if that bit is among
   the nine arcs it times, and ``scripts/views.py`` only if the corners differ.
-- The models have no input slew axis, so the arcs that they give hold for
-  ideal edges at the block's pins. The table above shows what 20 ps costs.
+- The read-back compares setup and clock-to-output arcs, with one slew on
+  the data and clock inputs alike. Hold arcs, and check values at unequal
+  slews, are compared only with ``write_timing_model``, at the first data
+  slew (Timing models), because ``flow/views_readback.tcl`` times no hold.
 - The reference registers of ``rcs_model.sdc`` are chosen near the mean
   arrival at SS and FF, and the TT model is written from the same file. On
   the final database of run route-3 they lay within 4.1 ps of the mean at TT
@@ -739,8 +847,11 @@ a rebuild:
 - The DRC check runs the deck on 63 of the die's 315 windows of 10 um, and
   two further draws with other seeds judged no marker on the same GDS. No
   run covered every window.
-- The models have no input slew axis and no derate, and no model of the
-  shift mode is written (Hand-off views).
+- The models' port arcs run over input slew (5 to 160 ps) and output load
+  (1 to 40 fF), but the models carry no derate, the read-back compares no
+  hold arc, and no model of the shift mode is written (Hand-off views).
+  Models with these axes have been written only from the database of a
+  clean base build (sha1 30b93726), not from a release database.
 - The clock buffer ``clkbuf_5_13__f_core_clk`` has no sinks (Not covered
   yet). It costs a little clock power and no timing.
 - Two surviving mutants of the sign-off draw (7 and 23) rest on hand

@@ -231,18 +231,29 @@ The table holds 1,024 accounts of 128 bits.
      - maximum price
      - 3
    * - 127:120
-     - flags (bit 120 enables the account, the rest are kept and unused)
+     - flags: bit 120 enables the account, bit 121 makes it sell-only, and
+       bits 127:122 are reserved and written as 0
      - 4
 
 The table is not cleared by any reset. Software writes every account that
-orders will use before it enables a lane.
+orders will use, its whole flags byte included, before it enables a lane.
+
+Mask bit 4 replaces the whole flags byte, so a write of bit 121 alone would
+also clear the enable bit. Software changes one flag of a running account by
+a read, a change of that bit in TBL_DATA, and a write with mask bit 4. This is
+safe because orders change only the exposure field, so no order can change
+the flags between the read and the write. The rule of the checks below holds
+for the flags too: an order sees the flags as left by the table accesses
+before it.
 
 Checks
 ------
 
 Each order is checked against the record of its account as left by all
 orders before it in sequence order and by the table accesses before it (see
-table accesses below). The first failing check gives the reason.
+table accesses below). The checks run in the order of the table, and the
+first that fails gives the reason, so a sell-only buy above its maximum price
+is rejected with reason 3 and a sell-only buy never reaches the credit check.
 
 .. list-table::
    :header-rows: 1
@@ -255,12 +266,20 @@ table accesses below). The first failing check gives the reason.
      - quantity is above the maximum quantity
    * - 3
      - price is above the maximum price
+   * - 5
+     - the order is a buy (order bit 82 is 0) and the account is sell-only
+       (flags bit 1 is 1)
    * - 4
      - exposure + notional, a 41-bit sum, is above the credit limit, or its
        bit 40 is set
 
-An accepted order sets the account's exposure to exposure + notional. A
-rejected order leaves the record unchanged. Sums never wrap.
+Apart from check 5 the side of an order does not change its check: a sell
+adds its notional to the exposure as a buy does. An accepted order sets the
+account's exposure to exposure + notional. A rejected order leaves the record
+unchanged. Sums never wrap.
+
+Release 1.0 has checks 1 to 4 only. It keeps bit 121 in the record and does
+not read it. Check 5 comes with release 1.1.
 
 Egress
 ------
@@ -293,7 +312,7 @@ the record is transferred at a rising edge where both are 1.
    * - 41:32
      - account
    * - 44:42
-     - reason (1 to 4)
+     - reason (1 to 5, see checks)
    * - 47:45
      - check lane that read the record (0 to N_LANES - 1); each order goes to
        the lowest-numbered lane that is free when it is dispatched, so an order

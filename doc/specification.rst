@@ -1063,6 +1063,13 @@ It leaves out the per-order limits other than the enable, more than three
 table-write values, reorder-buffer space, resets and the RTL's own
 pipelining, which the testbench covers.
 
+Its lane reject stands for every check that a lane decides alone from the
+record and the order, so it already covers reason 5 of the sell-only ECO
+below. Like the enable, the sell-only flag is a field that orders never
+change, and a lane reject leaves the exposure as it is and is not replayed.
+What reason 5 adds is a third reason bit in the window, which is datapath and
+not protocol, so the model is unchanged and was not run again for the ECO.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
@@ -1141,3 +1148,145 @@ broken task fails. It runs outside CI.
   its first read comes a cycle later and returns the same exposure that
   forwarding would have given. A proof needs the window, the check lanes and
   the account table in one miter, and we have not written one.
+
+Sell-only ECO
+-------------
+
+Release 1.1 adds sell-only accounts to the signed-off design of release 1.0
+as a functional ECO on the routed database. The interface specification
+gives the change at the ports: flags bit 121 makes an account sell-only, a buy
+on such an account is rejected with reason 5, and check 5 comes after the
+price check and before the credit check. The frozen RTL and flow scripts stay
+as they are, so ``make`` still builds the release 1.0 database, and the ECO is
+applied to that database.
+
+Logic
+~~~~~
+
+- Dispatch sends the order's side (order bit 82) to the check lanes with the
+  other operands, and each lane keeps it in a new register ``side``.
+- A lane's reason gets its third bit. Reason 5 is set when no earlier check
+  failed, the order is a buy and the record's flags bit 1 is set. Reason bit 0
+  is also set for reason 5, and bit 1 is unchanged.
+- The window carries three reason bits instead of two, from the lane results
+  through every entry (``reason_q``) to the commit stage (``cur_reason_q``).
+  The commit's zero test of the reason, which decides between the lane's
+  reason and the credit check, takes all three bits.
+
+This adds 25 registers: ``side`` and ``res_reason[2]`` in each of the four
+lanes, ``reason_q[2]`` in each of the 16 window entries and
+``cur_reason_q[2]``. The patch ``eco/sell_only/rtl.patch`` holds the RTL
+change, and ``eco/sell_only/tests.patch`` the bench, model and cases.
+
+Build
+~~~~~
+
+``make eco`` (``scripts/eco_run.py``) applies both patches to a copy of the
+sources in ``build/eco/sell_only/src`` and synthesizes the patched RTL with the
+base's synthesis script. That netlist is only the reference of the
+equivalence check. The script ``eco/sell_only/eco.tcl`` then works on the
+routed base database ``6_final.odb`` that the same ``make`` run built, and the
+run keeps that database's SHA-1 in ``build/eco/sell_only/start.sha1``.
+
+The script finds every object by the RTL name of a register, or by its
+connection to such a register.
+
+- Each new register is the scan flop of its sibling register (the lane's
+  ``qty[0]`` for ``side``, the bit-0 register for a reason bit 2). It takes
+  its sibling's clock net, which is a leaf of the existing tree behind the
+  same clock gate, and its scan enable, and it stands in the scan chain just
+  ahead of its sibling.
+- The lane logic is six new cells in each lane, written out in the script.
+- The window's logic for reason bit 2 is a copy of the logic for bit 0. Every
+  cell on a path from a bit-0 register (lane results, entries and the commit
+  stage) to the D pin of a bit-0 register is copied, with each bit-0 register
+  replaced by its bit-2 register. The copy is exact because the RTL treats
+  every reason bit alike there.
+- Every cell that reads both ``cur_reason_q[0]`` and ``cur_reason_q[1]``
+  belongs to the zero test. There the input from bit 1 is replaced by
+  bit 1 OR bit 2 in the same polarity. ``cm_reason[2]`` is also set for a
+  stored reason bit 2.
+- Fill is removed, the base cells are locked, and the new cells are legalized
+  into free sites near the cells that they serve. Only nets whose pins changed
+  lose their wires, and they are routed again with the global routes of the
+  rest kept. New registers short of the flow's hold margin get buffers ahead
+  of their D pins.
+- The base's router settings route the design, antennas are repaired as in
+  the base's route stage, and fill goes back in. The base's own finish stage
+  then takes the database: setup repair by flavor, egress trim, extraction,
+  final report and GDS.
+
+The ECO has its own sign-off configuration, ``signoff/rcs_sell_only.toml``,
+with the same limits. Its ``[frozen]`` table names the start database and
+keeps the ports, pins, pin order, outline and placement.
+
+Verification
+~~~~~~~~~~~~
+
+The patched bench was written from the interface specification, not from the
+patched RTL. Its reference model and the directed cases check reason 5 in
+its place between the price check and the credit check.
+
+- One typical account record in eight is sell-only (flags 0x03) and the rest
+  have flags 0x01. The disabled records clear bit 0 only, and bits 127:122
+  are always 0. In the patched ``workload`` run 179 of 4,000 orders are
+  rejected with reason 5, and in ``single_bank`` 137 of 2,400.
+- ``tests/cases/exposure_top.hex`` carries the side of each order, with 13
+  sell-only cases. The bench finds its case files from its own source path,
+  since sign-off runs every bench from the project's root, and it fails when
+  the file holds no sell-only case, which the base file does not.
+- A new run, ``sell_only``, holds reason-5 records at ``rej_ready`` = 0 for 2
+  to 40 cycles, sends bursts that show every reject kind and an accepted sell
+  in every check lane, replays groups of three orders of one sell-only
+  account in the window against the model's exposure, and makes account 860
+  sell-only and back 20 times by the read, change and write sequence while
+  its orders flow. The orders that the table-access rule places before or
+  after a write must see the flags of that side. The others may see either.
+- Built on the release 1.0 RTL, which has no check 5, the patched bench
+  fails 9 of its 12 runs with "block gives accept, model gives reason 5".
+
+The sign-off mutant draw of the patched RTL places no mutant on a changed
+line, so it says nothing about the change itself. The changed lines were
+therefore mutated by hand outside the project (operators, the constant 5,
+bit indexes 121 and 82, stuck assignments and port connections), and every
+one of the 24 logic mutants failed the ``sell_only`` run. Draws at seeds 1
+to 3 (``signoff run --only lock,design,mutants --seed N``) left eleven
+survivors in logic that release 1.0 already had. Tests added to the
+existing runs catch nine of them. Two remain.
+
+- Seed 2, draw 91, inverts ``state != CMD_IDLE`` in the command abort, so an
+  AHB reset no longer stops a table command that has already started in the
+  core. A cut write then takes effect instead of being dropped, and the
+  interface allows either. The ``reset_alone`` run shows the difference (the
+  original drops 4 of 12 cut writes, the mutant none) and both pass.
+- Seed 3, draw 108, sticks ``!tbl_req`` at 1 in the command accept. The
+  term is redundant, since ``tbl_req`` is already 0 whenever the rest of the
+  accept can be true. A two-copy proof of ``rcs_ahb`` and ``rcs_dispatch``
+  under the interface's reset and clock rules passed in about 18 minutes,
+  and its broken task failed. That proof was run outside the project and is
+  not kept in ``formal/``.
+
+The stored-result tests that catch the window's mutants depend on the bank
+timing of the bursts, and the landing sweep of ``same_account`` relies on
+its 12.8 ns offset range covering the cycles in which a command can overtake
+an order. An accepted sell in the last check lane is inferred from the
+dispatch rate rather than shown by a reject. Only ``N_LANES`` = 4 was run.
+
+Cost estimate
+~~~~~~~~~~~~~
+
+The estimate was made before the first run on a routed base, from the
+script's edit steps tried on the base's global-route database (run eco-0 in
+the run table).
+
+- Cells added: 111, of which 25 registers, 24 lane cells, 58 copied cells of
+  the window's bit-0 logic and 4 in the commit stage. The goal allows 160, for
+  hold buffers and antenna diodes.
+- Cells moved: none, since the base cells are locked while the new ones are
+  legalized. Resizing by flavor moves no cell.
+- Nets routed again: 284 nets changed their pins in that trial. The detailed
+  router may also move wires of neighbours, so the goal allows 600.
+- Timing: the zero test's new input comes from a register, ahead of the late
+  credit compare. The lane's reason bit 0 gets one OR gate behind the limit
+  compares, which have margin at SS. No new cell lies on the egress paths.
+

@@ -92,3 +92,20 @@ slew 287.1 ps at SS, clock slew 54.1 ps at TT, IR 2.49% and 2.39%, 53.5 mW,
 markers). The four-state run, the scan shift, the clock tables (84 judged figures),
 the mutant proofs (both proved, both broken tasks failed as they must), the
 views and their read-back then passed, and ``make signoff`` returned 0.
+
+Detailed routing repeated
+-------------------------
+
+Two later clean builds of the same flow inputs repeat route-9 through
+detailed routing. A release check of commit b664274, one clean
+``make signoff`` on another machine at 8 threads (2 h 04 min), reached
+route-9's placed and tree databases (sha1 5f0628c4 and 00fb2210) and ended
+in SIGNOFF PASS at ``rcs`` (29 passed) with every figure equal to route-9's:
+setup +1.81 ps and hold +1.76 ps at SS, hold +8.89 ps at FF, ``core_clk``
+244.5 to 301.9 ps with 57.4 ps of skew at SS, IR 2.49%, 53.5 mW and 63,602
+cells. The own checks, proofs, views and read-back passed. Run route-10, the base
+build under the sell-only ECO runs (``make gds`` of the working tree after
+b664274 with the same flow inputs, 8 threads, 2 h 12 min to GDS), again gave those two
+databases and a final database of sha1 30b93726, whose sign-off ended in
+SIGNOFF PASS at ``rcs`` with setup +1.807 ps and hold +1.758 ps at SS, the
+figures of route-9, and passed the record check (21 of 21).

@@ -18,3 +18,7 @@ route-7,GDS and whole sign-off,4,63596,9657.3,53.8,1.8,0.0,1.8,0,0,release_1_0.r
 release-1.0,route-6 database: whole sign-off and release bars,4,63596,9657.3,53.8,1.7,0.0,1.9,0,0,release_1_0.rst
 route-8,GDS and whole sign-off,4,63602,9659.0,53.8,1.8,0.0,1.8,0,0,route_eighth.rst
 route-9,GDS and whole sign-off,4,63602,9659.0,53.8,1.8,0.0,1.8,0,0,route_eighth.rst
+route-10,GDS and sign-off of the base under the sell-only ECO,4,63602,9659.0,53.8,1.8,0.0,1.8,0,0,route_eighth.rst
+eco-0,sell-only ECO edits and placement on the base's global-route database (trial),4,-,-,53.8,-,-,-,-,-,eco_sell_only.rst
+eco-1,sell-only ECO on route-10: detailed route stopped at DRT-1231,4,-,-,53.8,-,-,-,-,-,eco_sell_only.rst
+eco-2,sell-only ECO on route-10: routed in two rounds; results overwritten by a rebuild,4,-,-,53.8,-,-,-,-,1376,eco_sell_only.rst

@@ -17,18 +17,20 @@ CORNERS = [("slow", ["SLOW_LIB_FILES"]), ("typical", ["TC_NLDM_LIB_FILES", "ADDI
            ("fast", ["FAST_LIB_FILES"])]
 VIEWS = ["rcs.lef", "rcs.v", "rcs.spef", "rcs.sdc", "rcs_shift.sdc", "rcs_model.sdc"] + \
     ["rcs_%s.lib" % corner for corner, _ in CORNERS]
-LOAD = 10.0
-WARN_DIFFERENCE = 25.0
 GDS_TOLERANCE = 0.005
 
 # ARCS COMPARED
 # The model and the database are timed alike: the same clocks, every input
-# at the stated slew (0 ps by default, the ideal edges that the models were
-# written with, since their tables have no slew axis), 10 fF on every output,
-# no derate, no uncertainty, no input delays and tx_clk as a plain output.
+# at one slew and every output at one load, no derate, no uncertainty, no
+# input delays and tx_clk as a plain output. Each arc is timed at two slews
+# and two loads. 20 ps and 10 fF lie on the models' axes, and 60 ps and
+# 30 fF between two of their points, so that the interpolation is checked too.
 # A "rise" or "output" figure is the latest arrival at the output after the
 # clock edge at the block's pin (rise only, or the later of rise and fall),
 # and a "setup" figure the model's setup value at the input.
+SLEWS = [20.0, 60.0]
+LOADS = [10.0, 30.0]
+TOLERANCE = 3.0
 ARCS = [
     ("tx_clk", "core_clk", "rise"),
     ("tx_data[0]", "core_clk", "output"),
@@ -182,8 +184,8 @@ def start(name, settings, args):
     environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     environment.update(settings)
     environment["READBACK_FIGURES"] = os.path.join(args.logs, name + ".figures")
-    environment["READBACK_SLEW"] = "%g" % args.slew
-    environment["READBACK_LOAD"] = "%g" % LOAD
+    environment.setdefault("READBACK_SLEW", "%g" % args.slews[0])
+    environment.setdefault("READBACK_LOAD", "%g" % args.loads[0])
     environment["READBACK_ARCS"] = " ".join("{%s} %s %s" % arc for arc in ARCS)
     log = open(os.path.join(args.logs, name + ".log"), "w")
     command = ["openroad", "-threads", "1", "-no_splash", "-exit", SCRIPT]
@@ -259,7 +261,10 @@ def main():
     parser.add_argument("views", help="folder of the hand-off views")
     parser.add_argument("--out", required=True, help="folder for the logs and the summary")
     parser.add_argument("--no-gds", action="store_true", help="read back every view but the layout")
-    parser.add_argument("--slew", type=float, default=0.0, help="input slew at every port in ps")
+    parser.add_argument("--slews", type=float, nargs="+", default=SLEWS, help="input slews at every port in ps")
+    parser.add_argument("--loads", type=float, nargs="+", default=LOADS, help="loads on every output in fF")
+    parser.add_argument("--tolerance", type=float, default=TOLERANCE,
+                        help="largest difference in ps between a model and the database")
     parser.add_argument("--threads", type=int, default=4, help="sessions at a time, one thread each")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
     args = parser.parse_args()
@@ -313,13 +318,18 @@ def main():
     flat = {"READBACK_LEFS": lefs, "READBACK_NETLIST": view["rcs.v"], "READBACK_TOP": "rcs",
             "READBACK_SPEF": view["rcs.spef"]}
     sessions = []
+    points = [(slew, load) for slew in args.slews for load in args.loads]
     for corner, _ in CORNERS:
-        sessions.append(("model_" + corner, {"READBACK_ROLE": "model", "READBACK_TOP": "rcs_readback",
-                                             "READBACK_LEFS": settings["TECH_LEF"] + " " + view["rcs.lef"],
-                                             "READBACK_LIBS": view["rcs_%s.lib" % corner],
-                                             "READBACK_NETLIST": wrapper, "READBACK_SDC": view["rcs_model.sdc"]}))
-        sessions.append(("database_" + corner, dict(flat, READBACK_ROLE="database", READBACK_LIBS=libraries[corner],
-                                                    READBACK_SDC=model_constraints)))
+        for slew, load in points:
+            point = {"READBACK_SLEW": "%g" % slew, "READBACK_LOAD": "%g" % load}
+            suffix = "%s_%gps_%gff" % (corner, slew, load)
+            sessions.append(("model_" + suffix, dict(point, READBACK_ROLE="model", READBACK_TOP="rcs_readback",
+                                                     READBACK_LEFS=settings["TECH_LEF"] + " " + view["rcs.lef"],
+                                                     READBACK_LIBS=view["rcs_%s.lib" % corner],
+                                                     READBACK_NETLIST=wrapper, READBACK_SDC=view["rcs_model.sdc"])))
+            sessions.append(("database_" + suffix, dict(flat, READBACK_ROLE="database",
+                                                        READBACK_LIBS=libraries[corner],
+                                                        READBACK_SDC=model_constraints, **point)))
     for name in ("rcs.sdc", "rcs_shift.sdc"):
         sessions.append((name.replace(".", "_"), dict(flat, READBACK_ROLE="constraints",
                                                       READBACK_LIBS=libraries["slow"], READBACK_SDC=view[name])))
@@ -344,25 +354,28 @@ def main():
     # MODEL AGAINST DATABASE
     rows = []
     for corner, _ in CORNERS:
-        model = judge_session("model_" + corner, results["model_" + corner]) \
-            if results.get("model_" + corner) is not None else {}
-        database = judge_session("database_" + corner, results["database_" + corner]) \
-            if results.get("database_" + corner) is not None else {}
-        for arc in ARCS:
-            label = arc_label(*arc)
-            figures = [model.get(arc), database.get(arc)]
-            if None in figures:
-                fail("%s: no %s figure for %s" % (corner, "model" if figures[0] is None else "database", label))
-                rows.append([label, corner] + ["%.1f" % value if value is not None else "none" for value in figures]
-                            + ["none"])
-                continue
-            difference = figures[0] - figures[1]
-            rows.append([label, corner, "%.1f" % figures[0], "%.1f" % figures[1], "%+.1f" % difference])
-            if abs(difference) > WARN_DIFFERENCE:
-                print("WARN %s, %s: model %.1f ps, database %.1f ps, %+.1f ps apart"
-                      % (corner, label, figures[0], figures[1], difference))
-    headers = ["arc", "corner", "model (ps)", "database (ps)", "difference (ps)"]
-    print("arcs at %g ps input slew and %g fF" % (args.slew, LOAD))
+        for slew, load in points:
+            suffix = "%s_%gps_%gff" % (corner, slew, load)
+            model = judge_session("model_" + suffix, results["model_" + suffix]) \
+                if results.get("model_" + suffix) is not None else {}
+            database = judge_session("database_" + suffix, results["database_" + suffix]) \
+                if results.get("database_" + suffix) is not None else {}
+            for arc in ARCS:
+                label = arc_label(*arc)
+                figures = [model.get(arc), database.get(arc)]
+                where = [label, corner, "%g" % slew, "%g" % load]
+                if None in figures:
+                    fail("%s, %g ps, %g fF: no %s figure for %s"
+                         % (corner, slew, load, "model" if figures[0] is None else "database", label))
+                    rows.append(where + ["%.1f" % value if value is not None else "none" for value in figures]
+                                + ["none"])
+                    continue
+                difference = figures[0] - figures[1]
+                rows.append(where + ["%.1f" % figures[0], "%.1f" % figures[1], "%+.1f" % difference])
+                if abs(difference) > args.tolerance:
+                    fail("%s, %s at %g ps and %g fF: model %.1f ps, database %.1f ps, %+.1f ps apart"
+                         % (corner, label, slew, load, figures[0], figures[1], difference))
+    headers = ["arc", "corner", "slew (ps)", "load (fF)", "model (ps)", "database (ps)", "difference (ps)"]
     print(table(headers, rows))
 
     summary = os.path.join(args.out, "readback.rst")
@@ -371,15 +384,18 @@ def main():
         document.write("%s\n%s\n\n" % (title, "=" * len(title)))
         document.write("Written by scripts/check_views.py from %s. Each model is timed on a wrapper instance "
                        "and the database as rcs.v with rcs.spef and rcs_model.sdc at the same corner, both with "
-                       "%g ps input slew, %g fF on every output, no derate and no uncertainty. A clock-to-output "
-                       "figure is the latest arrival at the pin after the clock edge at the block's pin, a setup "
-                       "figure the clock period less the worst setup slack from the pin at zero input delay. "
-                       "Differences over %g ps are flagged.\n\n" % (args.views, args.slew, LOAD, WARN_DIFFERENCE))
+                       "one slew on every input (%s ps) and one load on every output (%s fF), no derate and no "
+                       "uncertainty. A clock-to-output figure is the latest arrival at the pin after the clock "
+                       "edge at the block's pin, a setup figure the clock period less the worst setup slack from "
+                       "the pin at zero input delay. A difference over %g ps fails.\n\n"
+                       % (args.views, " and ".join("%g" % slew for slew in args.slews),
+                          " and ".join("%g" % load for load in args.loads), args.tolerance))
         document.write(table(headers, rows) + "\n\n")
         document.write("%s with %d problems.\n" % ("Failed" if failures else "Passed", len(failures)))
     print("summary %s" % summary)
-    return verdict("%d views read back from %s%s, %d arcs at 3 corners"
-                   % (len(needed), args.views, " without rcs.gds" if args.no_gds else "", len(ARCS)))
+    return verdict("%d views read back from %s%s, %d arcs at 3 corners, %d slews and %d loads"
+                   % (len(needed), args.views, " without rcs.gds" if args.no_gds else "", len(ARCS),
+                      len(args.slews), len(args.loads)))
 
 
 if __name__ == "__main__":

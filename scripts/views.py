@@ -20,6 +20,9 @@ CORNERS = [("slow", ["SLOW_LIB_FILES"]), ("fast", ["FAST_LIB_FILES"]),
 SIGNOFF_CORNERS = ["slow", "fast"]
 SHARED_VIEWS = ["rcs.spef", "rcs.sdc", "rcs_model.sdc", "rcs.v", "rcs.lef"]
 SHIFT_VIEWS = ["rcs_shift.sdc"]
+CROSSCHECK_TOLERANCE = 0.01
+REPORT_SLEW = 40.0
+REPORT_LOAD = 10.0
 
 failures = []
 
@@ -166,12 +169,12 @@ def model_outline(path):
         elif arc is not None:
             match = re.match(r"(related_pin|timing_type|timing_sense)\s*:\s*\"?([^\";]*)", stripped)
             table_match = re.match(r"(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint"
-                                   r"|fall_constraint)\(", stripped)
+                                   r"|fall_constraint)\((\w*)\)", stripped)
             if match:
                 arc[match.group(1)] = match.group(2)
             elif table_match:
-                table = arc["tables"].setdefault(table_match.group(1), {})
-            elif table is not None and re.match(r"(index_1|values)\(", stripped):
+                table = arc["tables"].setdefault(table_match.group(1), {"template": table_match.group(2)})
+            elif table is not None and re.match(r"(index_1|index_2|values)\(", stripped):
                 numbers = [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", stripped.split("(", 1)[1])]
                 table[stripped.split("(")[0]] = numbers
         elif pin is not None:
@@ -187,13 +190,62 @@ def model_outline(path):
     return conditions, pins, arcs
 
 
-def table_value(tables, name, load):
+def interpolate(index, point):
+    if len(index) < 2:
+        return 0, 0, 0.0
+    upper = min(max(1, sum(1 for value in index if value < point)), len(index) - 1)
+    return upper - 1, upper, (point - index[upper - 1]) / (index[upper] - index[upper - 1])
+
+
+def table_value(tables, name, slew, load):
     table = tables.get(name, {})
     values = table.get("values", [])
     if not values:
         return None
-    index = table.get("index_1", [load])
-    return values[min(range(len(values)), key=lambda position: abs(index[position] - load))]
+    first = table.get("index_1", [slew])
+    second = table.get("index_2", [load])
+    if len(values) != len(first) * len(second):
+        return None
+    low, high, fraction = interpolate(first, slew)
+    columns = len(second)
+    row = [values[low * columns + column] * (1 - fraction) + values[high * columns + column] * fraction
+           for column in range(columns)]
+    low, high, fraction = interpolate(second, load)
+    return row[low] * (1 - fraction) + row[high] * fraction
+
+
+def table_axes(path, arcs):
+    templates = {}
+    name = None
+    for line in open(path):
+        match = re.match(r"\s*lu_table_template\((\w+)\)", line)
+        if match:
+            name = match.group(1)
+            templates[name] = {}
+        elif name:
+            match = re.match(r"\s*(variable_\d)\s*:\s*(\w+)", line)
+            if match:
+                templates[name][match.group(1)] = match.group(2)
+            elif line.strip() == "}":
+                name = None
+    counts = {}
+    for (_, _, kind, _, _), tables in arcs.items():
+        for table in tables.values():
+            variables = templates.get(table.get("template"), {})
+            if kind.endswith("_clock_tree_path"):
+                wanted = {"variable_1": "input_net_transition"}
+                label = "clock tree over input slew"
+            elif "rise_constraint" in tables or "fall_constraint" in tables:
+                wanted = {"variable_1": "constrained_pin_transition", "variable_2": "related_pin_transition"}
+                label = "check over data and clock slew"
+            else:
+                wanted = {"variable_1": "input_net_transition", "variable_2": "total_output_net_capacitance"}
+                label = "delay over input slew and load"
+            points = len(table.get("index_1", [])) * max(1, len(table.get("index_2", [])))
+            if variables != wanted or len(table.get("values", [])) != points or points < 4:
+                label = "other"
+            counts[label] = counts.get(label, 0) + 1
+    return counts
 
 
 def check_models(out, present):
@@ -227,12 +279,21 @@ def check_models(out, present):
         name = "rcs_%s.lib" % corner
         clocks = sorted(pin for pin, attributes in pins.items() if attributes["clock"])
         insertion = [table_value(arcs.get(("core_clk", "", kind, "positive_unate", ("cell_fall", "cell_rise")), {}),
-                                 "cell_rise", 0.0) for kind in ("min_clock_tree_path", "max_clock_tree_path")]
+                                 "cell_rise", REPORT_SLEW, 0.0)
+                     for kind in ("min_clock_tree_path", "max_clock_tree_path")]
         forwarded = table_value(arcs.get(("tx_clk", "core_clk", "rising_edge", "", ("cell_rise", "rise_transition")),
-                                         {}), "cell_rise", 10.0)
-        print("%s: %s V, %s C; clocks %s; core_clk tree %s to %s ps; tx_clk rise %s ps after core_clk at 10 fF"
-              % (name, conditions.get("voltage"), conditions.get("temperature"), " ".join(clocks),
-                 *["%.0f" % value if value is not None else "none" for value in insertion + [forwarded]]))
+                                         {}), "cell_rise", REPORT_SLEW, REPORT_LOAD)
+        print("%s: %s V, %s C; clocks %s; at %g ps on core_clk, core_clk tree %s to %s ps and tx_clk rise %s ps "
+              "after core_clk at %g fF"
+              % (name, conditions.get("voltage"), conditions.get("temperature"), " ".join(clocks), REPORT_SLEW,
+                 *["%.0f" % value if value is not None else "none" for value in insertion + [forwarded]],
+                 REPORT_LOAD))
+
+        # Every table of every arc is indexed by slew, and a delay also by load.
+        counts = table_axes(os.path.join(out, name), arcs)
+        print("%s: %s tables" % (name, ", ".join("%d %s" % (count, label) for label, count in sorted(counts.items()))))
+        if counts.get("other"):
+            fail("%s: %d tables lack an input slew or output load axis" % (name, counts["other"]))
         if corner == "slow":
             continue
         changed = sorted(pin for pin in set(pins) | set(reference_pins) if pins.get(pin) != reference_pins.get(pin))
@@ -320,6 +381,20 @@ def check_model(path, figures, terminals):
     if negative:
         fail("%s has negative delays on %s" % (name, ", ".join(negative)))
 
+    # Every table of the stock model is replaced, and at the first data slew
+    # the check values match write_timing_model's own.
+    for written, left in figures.get("tables", []):
+        print("%s: %s tables timed on the database, %s left from write_timing_model" % (name, written, left))
+        if int(left) or not int(written):
+            fail("%s: %s tables left from write_timing_model, %s timed" % (name, left, written))
+    for compared, difference, arc in figures.get("crosscheck", []):
+        print("%s: %s check values against write_timing_model, at most %s ps apart (%s)"
+              % (name, compared, difference, arc))
+        if not int(compared) or not float(difference) <= CROSSCHECK_TOLERANCE:
+            fail("%s: check arc %s is %s ps from write_timing_model" % (name, arc, difference))
+    if not figures.get("tables") or not figures.get("crosscheck"):
+        fail("%s: the session gave no table or cross-check figures" % name)
+
     # Each forwarded clock has a rising_edge and a falling_edge arc, and each
     # of them one delay and one transition table without a path.
     for fields in figures.get("forwarded", []):
@@ -338,7 +413,7 @@ def main():
     parser.add_argument("--gds", help="layout to copy; default 6_final.gds beside the database")
     parser.add_argument("--no-gds", action="store_true", help="write the views without the layout")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--timeout", type=int, default=1200, help="seconds for each session")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
     args = parser.parse_args()
     args.odb = os.path.abspath(args.odb)
     args.sdc = os.path.abspath(args.sdc)

@@ -1,0 +1,546 @@
+# SELL-ONLY ACCOUNTS, FUNCTIONAL ECO ON THE ROUTED BASE
+# Run by scripts/eco_run.py through the flow's `run` target, so that the
+# platform and flow variables are those of the base. Every object is found by
+# its RTL register name or by its connection to such a register.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_ODB)
+read_sdc $::env(ECO_START_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set added {}
+set changed_nets {}
+
+# QUERIES
+proc rtl_name { path } {
+  return [string map {[ \\[ ] \\]} $path]
+}
+
+# The register keeps its RTL path; synthesis appends the kind of flop.
+proc register { path } {
+  set matches {}
+  set prefix "[rtl_name $path]\$_"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string first $prefix [$inst getName]] == 0 } {
+      lappend matches $inst
+    }
+  }
+  if { [llength $matches] != 1 } {
+    error "register $path matches [llength $matches] instances"
+  }
+  return [lindex $matches 0]
+}
+
+proc pin_net { inst pin } {
+  set net [[$inst findITerm $pin] getNet]
+  if { $net eq "NULL" } {
+    error "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_buffer { inst } {
+  return [regexp {^(BUF|HB[0-9])[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName]]
+}
+
+proc is_inverter { inst } {
+  return [regexp {^INV[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName]]
+}
+
+# Registers, clock gates and macros end a cone.
+proc is_boundary { inst } {
+  set master [$inst getMaster]
+  return [expr {[$master getType] ne "CORE" || [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC|TIE)} [$master getName]]}]
+}
+
+# EDITS
+proc new_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if { $net eq "NULL" } {
+    error "net $name exists already"
+  }
+  lappend ::changed_nets $net
+  return $net
+}
+
+# A new cell starts on top of the cell it serves, and legalization moves it
+# into the nearest free sites.
+proc new_cell { master name near } {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  if { $inst eq "NULL" } {
+    error "cell $name of $master cannot be created"
+  }
+  lassign [$near getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::added $inst
+  return $inst
+}
+
+proc connect { inst pin net } {
+  set iterm [$inst findITerm $pin]
+  if { [$iterm getNet] ne "NULL" } {
+    lappend ::changed_nets [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend ::changed_nets $net
+}
+
+# A cell of the change with its inputs and a new output net.
+proc gate { master name near inputs } {
+  set inst [new_cell $master $name $near]
+  foreach {pin net} $inputs {
+    connect $inst $pin $net
+  }
+  set output [new_net $name]
+  connect $inst Y $output
+  return $output
+}
+
+# A new register beside an existing one of the same clock and gate, inserted
+# ahead of it in its scan chain.
+proc new_register { name sibling d } {
+  set inst [new_cell [[$sibling getMaster] getName] $name $sibling]
+  connect $inst CLK [pin_net $sibling CLK]
+  connect $inst SE [pin_net $sibling SE]
+  connect $inst SI [pin_net $sibling SI]
+  if { $d ne "NULL" } {
+    connect $inst D $d
+  }
+  set q [new_net "${name}_qn"]
+  connect $inst QN $q
+  connect $sibling SI $q
+  lappend ::scan_inserts [list [$inst getName] [$sibling getName]]
+  return $inst
+}
+set scan_inserts {}
+
+# Fill comes back after the new cells are placed. The global routes of the
+# base stay, and only nets whose pins change are routed again.
+remove_fillers
+global_route -start_incremental
+
+# LANES
+# Reason 5 is the last check before credit. The lane's reason bits 1:0 keep
+# their logic, bit 0 is also set for reason 5, and bit 2 is new:
+#   reason 5 = no earlier failure, a buy (side 0) and flags bit 1 set
+set rob_side [register u_dispatch.rob_wr_order\[82\]]
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  set prefix "g_lane\[$lane\].u_lane"
+  set reason_0 [register $prefix.res_reason\[0\]]
+  set reason_1 [register $prefix.res_reason\[1\]]
+  set sell_only_flag [register $prefix.res_record\[121\]]
+  set operand [register $prefix.qty\[0\]]
+  set tag "eco_sell_only_lane$lane"
+
+  set start_side [gate INVx1_ASAP7_75t_R ${tag}_start_side $operand [list A [pin_net $rob_side QN]]]
+  set side [new_register [rtl_name "$prefix.side\$_DFF_P_"] $operand $start_side]
+
+  set d0 [pin_net $reason_0 D]
+  set d1 [pin_net $reason_1 D]
+  set sell [gate INVx1_ASAP7_75t_R ${tag}_sell $reason_0 [list A [pin_net $side QN]]]
+  set buy_blocked [gate NOR3x1_ASAP7_75t_R ${tag}_buy_blocked $reason_0 \
+    [list A $d1 B [pin_net $sell_only_flag QN] C $sell]]
+  set d0_new [gate OR2x2_ASAP7_75t_R ${tag}_reason_0 $reason_0 [list A $d0 B $buy_blocked]]
+  set buy_allowed [gate INVx1_ASAP7_75t_R ${tag}_buy_allowed $reason_0 [list A $buy_blocked]]
+  set d2 [gate NOR2x1_ASAP7_75t_R ${tag}_reason_2 $reason_0 [list A $d0 B $buy_allowed]]
+  connect $reason_0 D $d0_new
+  new_register [rtl_name "$prefix.res_reason\[2\]\$_SDFF_PP0_"] $reason_0 $d2
+}
+
+# WINDOW
+# Bit 2 of the reason goes through the window exactly as bit 0 does: lane
+# results into the entries, the entries and lane results into the commit
+# stage. Bit 0's logic from the lanes' bit-0 registers to the entries' and the
+# commit stage's bit-0 registers is copied, with every bit-0 register replaced
+# by its bit-2 register.
+set sources [dict create]
+set targets {}
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  set prefix "g_lane\[$lane\].u_lane"
+  dict set sources [pin_net [register $prefix.res_reason\[0\]] QN] \
+    [pin_net [register $prefix.res_reason\[2\]] QN]
+}
+for { set entry 0 } { $entry < 16 } { incr entry } {
+  set prefix "u_window.g_entry\[$entry\]"
+  set bit_0 [register $prefix.reason_q\[0\]]
+  set bit_2 [new_register [rtl_name "$prefix.reason_q\[2\]\$_DFF_P_"] $bit_0 NULL]
+  dict set sources [pin_net $bit_0 QN] [pin_net $bit_2 QN]
+  lappend targets $bit_0 $bit_2
+}
+set current_0 [register u_window.cur_reason_q\[0\]]
+set current_1 [register u_window.cur_reason_q\[1\]]
+set current_2 [new_register [rtl_name "u_window.cur_reason_q\[2\]\$_DFFE_PP_"] $current_0 NULL]
+dict set sources [pin_net $current_0 QN] [pin_net $current_2 QN]
+lappend targets $current_0 $current_2
+
+proc fanout_cells { nets } {
+  set seen [dict create]
+  set queue $nets
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || [is_boundary $inst] || [dict exists $seen $inst] } {
+        continue
+      }
+      dict set seen $inst 1
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $seen
+}
+
+proc fanin_cells { nets } {
+  set seen [dict create]
+  set queue $nets
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    set source [driver $net]
+    if { $source eq "" } {
+      continue
+    }
+    set inst [$source getInst]
+    if { [is_boundary $inst] || [dict exists $seen $inst] } {
+      continue
+    }
+    dict set seen $inst 1
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+        lappend queue [$input getNet]
+      }
+    }
+  }
+  return $seen
+}
+
+set forward [fanout_cells [dict keys $sources]]
+set target_nets {}
+foreach {old new} $targets {
+  lappend target_nets [pin_net $old D]
+}
+set backward [fanin_cells $target_nets]
+set cone {}
+dict for {inst _} $forward {
+  if { [dict exists $backward $inst] } {
+    lappend cone $inst
+  }
+}
+if { [llength $cone] == 0 } {
+  error "no logic found between the bit-0 reason registers"
+}
+
+# Copies first, each output on a new net, then their inputs.
+set copy_net $sources
+foreach inst $cone {
+  set copy [new_cell [[$inst getMaster] getName] "eco_sell_only_bit2_[$inst getId]" $inst]
+  dict set copy_of $inst $copy
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      set net [new_net "eco_sell_only_bit2_[[$iterm getNet] getId]"]
+      connect $copy [[$iterm getMTerm] getName] $net
+      dict set copy_net [$iterm getNet] $net
+    }
+  }
+}
+foreach inst $cone {
+  set copy [dict get $copy_of $inst]
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { [dict exists $copy_net $net] } {
+      set net [dict get $copy_net $net]
+    }
+    connect $copy [[$iterm getMTerm] getName] $net
+  }
+}
+foreach {old new} $targets {
+  set net [pin_net $old D]
+  if { ![dict exists $copy_net $net] } {
+    error "[$old getName]/D is not reached from the bit-0 registers"
+  }
+  connect $new D [dict get $copy_net $net]
+}
+puts "ECO: [llength $cone] cells of the bit-0 reason logic copied for bit 2"
+
+# COMMIT
+# The commit compare's zero test of the reason takes bit 2 as well. Every cell
+# that reads both cur_reason_q[0] and cur_reason_q[1] (through buffers and
+# inverters) belongs to that test: there its input from bit 1 is replaced by
+# bit 1 or bit 2, in the same polarity. Reason bit 2 of the commit is set for
+# a stored reason of 5 too.
+proc polarity_nets { net } {
+  set found [dict create $net 0]
+  set queue [list $net 0]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net inversions]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || !([is_buffer $inst] || [is_inverter $inst]) } {
+        continue
+      }
+      set output [pin_net $inst Y]
+      if { [dict exists $found $output] } {
+        continue
+      }
+      set parity [expr {($inversions + [is_inverter $inst]) % 2}]
+      dict set found $output $parity
+      lappend queue $output $parity
+    }
+  }
+  return $found
+}
+
+set bit_0_nets [polarity_nets [pin_net $current_0 QN]]
+set bit_1_nets [polarity_nets [pin_net $current_1 QN]]
+set zero_tests {}
+foreach net [dict keys $bit_1_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || [is_buffer $inst] || [is_inverter $inst] || [is_boundary $inst]
+         || [lsearch -exact $added $inst] >= 0 } {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if { [$other isInputSignal] && [$other getNet] ne "NULL" && [dict exists $bit_0_nets [$other getNet]] } {
+        lappend zero_tests $iterm [dict get $bit_1_nets $net]
+        break
+      }
+    }
+  }
+}
+if { [llength $zero_tests] == 0 } {
+  error "no cell reads both bits of the commit stage's reason"
+}
+
+set reason_none [gate AND2x2_ASAP7_75t_R eco_sell_only_reason_none $current_1 \
+  [list A [pin_net $current_1 QN] B [pin_net $current_2 QN]]]
+set reason_some ""
+foreach {iterm parity} $zero_tests {
+  set inst [$iterm getInst]
+  if { $parity == 0 } {
+    set net $reason_none
+  } else {
+    if { $reason_some eq "" } {
+      set reason_some [gate INVx1_ASAP7_75t_R eco_sell_only_reason_some $current_1 [list A $reason_none]]
+    }
+    set net $reason_some
+  }
+  puts "ECO: zero test [$inst getName] ([[$inst getMaster] getName]) pin [[$iterm getMTerm] getName] takes bits 1 or 2"
+  connect $inst [[$iterm getMTerm] getName] $net
+}
+
+set commit_2 [register u_window.cm_reason\[2\]]
+set stored_2 [gate INVx1_ASAP7_75t_R eco_sell_only_stored_2 $commit_2 [list A [pin_net $current_2 QN]]]
+set commit_2_d [gate OR2x2_ASAP7_75t_R eco_sell_only_commit_2 $commit_2 [list A [pin_net $commit_2 D] B $stored_2]]
+connect $commit_2 D $commit_2_d
+
+puts "ECO: [llength $added] cells added, [llength $scan_inserts] registers"
+
+# PLACEMENT
+# Base cells are locked, so legalization moves only the new cells into free
+# sites near the cells that they serve.
+global_connect
+set is_added [dict create]
+foreach inst $added {
+  dict set is_added $inst 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $is_added $inst] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTES OF THE CHANGED NETS
+proc reroute { nets } {
+  set done [dict create]
+  foreach net $nets {
+    if { [dict exists $done $net] } {
+      continue
+    }
+    dict set done $net 1
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $done]
+}
+set rerouted [reroute $changed_nets]
+global_route -end_incremental
+puts "ECO: $rerouted nets routed again"
+
+# HOLD ON THE NEW REGISTERS
+# The new registers take data from registers of their own clock tree with
+# little logic between, so each D pin short of the flow's hold margin at
+# either corner gets buffers ahead of it. Setup is left to the flavor repair
+# of the final report.
+estimate_parasitics -global_routing
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) / 1000.0}]
+set changed_nets {}
+global_route -start_incremental
+set hold_buffers 0
+foreach {name sibling} [join $scan_inserts] {
+  set inst [$block findInst $name]
+  for { set count 0 } { $count < 4 } { incr count } {
+    set slack [get_property [get_pins $name/D] slack_min]
+    if { $slack >= $hold_margin } {
+      break
+    }
+    set d [pin_net $inst D]
+    set delayed [gate BUFx2_ASAP7_75t_R "eco_sell_only_hold_[$inst getId]_$count" $inst [list A $d]]
+    connect $inst D $delayed
+    incr hold_buffers
+    puts [format "ECO: hold %.1f ps at %s/D, buffer %d" [expr {$slack * 1000}] $name $count]
+  }
+}
+if { $hold_buffers > 0 } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { ![string match eco_sell_only_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+}
+incr rerouted [reroute $changed_nets]
+global_route -end_incremental
+
+# DETAILED ROUTE, ANTENNAS AND FILL
+# The same router settings as the base's route stage.
+set_propagated_clock [all_clocks]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1]
+
+# The router computes access points only for the pins of nets that it must
+# route. When it rips up an untouched net beside the changed ones, it stops
+# with DRT-1231 at a pin of that net. The nets of every cell within 5 um of
+# such a pin then lose their wires as well, and the route runs again.
+proc route_changed { route_args } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for { set round 0 } { $round < 6 } { incr round } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$route_args } message]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      return $round
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if { ![string match *DRT-1231* $message] || [llength $pins] == 0 } {
+      error "detailed route failed: $message"
+    }
+    set nets {}
+    foreach {line pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if { $inst eq "NULL" } {
+        error "DRT-1231 names $pin, which the database lacks"
+      }
+      set box [$inst getBBox]
+      set reach [expr {5 * $dbu}]
+      foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if { [$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
+             || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach } {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && ![$net isSpecial] } {
+            lappend nets $net
+          }
+        }
+      }
+      puts "ECO: no access point at $pin, route round $round"
+    }
+    incr ::rerouted [reroute $nets]
+  }
+  error "detailed route still stops at pins without access points after $round rounds"
+}
+
+set route_rounds [route_changed $route_args]
+for { set round 0 } { $round < 5 && [check_antennas] } { incr round } {
+  repair_antennas
+  route_changed $route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if { ![design_is_routed] } {
+  error "the ECO leaves unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# RESULTS
+# Each new register stands in its scan chain just ahead of its sibling.
+set ahead [dict create]
+foreach {name sibling} [join $scan_inserts] {
+  dict lappend ahead $sibling $name
+}
+set listing [open $::env(ECO_START_CHAINS)]
+set rows {}
+while { [gets $listing line] >= 0 } {
+  lassign [split $line " "] chain position name clock
+  if { [dict exists $ahead $name] } {
+    foreach new [dict get $ahead $name] {
+      lappend rows [list $chain $new $clock]
+    }
+    dict unset ahead $name
+  }
+  lappend rows [list $chain $name $clock]
+}
+close $listing
+if { [dict size $ahead] > 0 } {
+  error "siblings missing from the chain list: [dict keys $ahead]"
+}
+set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set position 0
+set previous ""
+foreach row $rows {
+  lassign $row chain name clock
+  if { $chain ne $previous } {
+    set position 0
+    set previous $chain
+  }
+  puts $listing "$chain $position $name $clock"
+  incr position
+}
+close $listing
+
+puts "ECO: [llength $added] cells added, [llength $scan_inserts] registers, $hold_buffers hold buffers, $rerouted nets routed again, [expr {$route_rounds + 1}] route rounds"
+
+# The flow's finish stage takes 5_route.odb from here, as it takes the base's.
+# It is written last, so that it exists only after a whole run.
+file copy -force $::env(ECO_START_SDC) $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,30 @@
+include = ["signoff/rcs.limits.toml", "signoff/rcs.common.toml"]
+design = "build/eco/sell_only/src/design.json"
+
+# The netlist of the patched RTL is synthesized for equivalence only. The
+# layout is the base database with the ECO applied by eco/sell_only/eco.tcl.
+[files]
+synth = "build/eco/sell_only/synth/1_2_yosys.v"
+odb = "build/eco/sell_only/results/6_final.odb"
+gds = "build/eco/sell_only/results/6_final.gds"
+
+[frozen]
+start = "build/flow/results/asap7/rcs/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "a functional ECO on the routed base: new cells go into free sites and base cells change flavor only; fill and decap cells are removed before the new cells are placed and put back after routing, so they may stand elsewhere"
+
+# ECO SIZE
+# Bounds from the estimate in the specification (Sell-only ECO), made before
+# the first run on the routed base.
+[[goal]]
+figure = "cells_added"
+max = 160
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
