@@ -212,7 +212,9 @@ Its rows have the prefix EC.
      - Directed sell-only cases in each lane of the patched bench, and the
        ECO's sign-off (bench on RTL and netlists, equivalence of the ECO's
        database with the patched RTL).
-     - open
+     - bench pass on the patched RTL (18 of 18 items, ``sell_only`` run).
+       On the ECO's database open: its new nets were named like their
+       cells, so the netlist checks of run eco-3 could not read it
    * - EC-02
      - The routed database of release 1.0 is not committed, and a clean build
        gives the current flow's database, so an ECO written against object
@@ -224,7 +226,9 @@ Its rows have the prefix EC.
        connections, and records the start database's SHA-1.
      - ``make eco`` from a clean build, and a second ECO run from the same
        start database compared with the first.
-     - open
+     - done: runs eco-2 and eco-3 started from route-10's database (sha1
+       30b93726) and found every object by query; comparison of two
+       routed results open
    * - EC-03
      - Release 1.0 left flags bit 121 free and the bench writes the flags at
        random, so about half of the enabled accounts would become sell-only
@@ -233,7 +237,8 @@ Its rows have the prefix EC.
      - The bench sets bit 121 at a stated rate of its own and writes bits
        127:122 as 0. The workload still measures the throughput.
      - ``workload`` and ``single_bank`` of the patched bench.
-     - open
+     - pass: 416.62 and 416.6 orders per 1,000 cycles, with 179 of 4,000
+       and 137 of 2,400 orders rejected for reason 5
    * - EC-04
      - Mask bit 4 replaces the whole flags byte, so software that writes
        bit 121 alone clears the enable bit 120 and disables the account.
@@ -242,5 +247,5 @@ Its rows have the prefix EC.
        of the one bit and a write with mask bit 4.
      - The patched bench's flag-change run, which makes an account sell-only
        and back while its orders flow.
-     - open
+     - pass: ``sell_only`` passed, 20 flag changes on account 860
 

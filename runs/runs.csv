@@ -22,3 +22,4 @@ route-10,GDS and sign-off of the base under the sell-only ECO,4,63602,9659.0,53.
 eco-0,sell-only ECO edits and placement on the base's global-route database (trial),4,-,-,53.8,-,-,-,-,-,eco_sell_only.rst
 eco-1,sell-only ECO on route-10: detailed route stopped at DRT-1231,4,-,-,53.8,-,-,-,-,-,eco_sell_only.rst
 eco-2,sell-only ECO on route-10: routed in two rounds; results overwritten by a rebuild,4,-,-,53.8,-,-,-,-,1376,eco_sell_only.rst
+eco-3,sell-only ECO on route-10: routed with 1376 router markers; netlist unreadable (net and cell names equal),4,-,-,53.8,-,-,-,-,1376,eco_sell_only.rst

@@ -4,9 +4,9 @@ design = "build/eco/sell_only/src/design.json"
 # The netlist of the patched RTL is synthesized for equivalence only. The
 # layout is the base database with the ECO applied by eco/sell_only/eco.tcl.
 [files]
-synth = "build/eco/sell_only/synth/1_2_yosys.v"
-odb = "build/eco/sell_only/results/6_final.odb"
-gds = "build/eco/sell_only/results/6_final.gds"
+synth = "build/eco/sell_only/synth/results/asap7/rcs/base/1_2_yosys.v"
+odb = "build/eco/sell_only/flow/results/asap7/rcs/sell_only/6_final.odb"
+gds = "build/eco/sell_only/flow/results/asap7/rcs/sell_only/6_final.gds"
 
 [frozen]
 start = "build/flow/results/asap7/rcs/base/6_final.odb"

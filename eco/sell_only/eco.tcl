@@ -105,7 +105,8 @@ proc gate { master name near inputs } {
   foreach {pin net} $inputs {
     connect $inst $pin $net
   }
-  set output [new_net $name]
+  # Verilog readers reject a net named like an instance.
+  set output [new_net "${name}_y"]
   connect $inst Y $output
   return $output
 }
@@ -250,11 +251,11 @@ if { [llength $cone] == 0 } {
 # Copies first, each output on a new net, then their inputs.
 set copy_net $sources
 foreach inst $cone {
-  set copy [new_cell [[$inst getMaster] getName] "eco_sell_only_bit2_[$inst getId]" $inst]
+  set copy [new_cell [[$inst getMaster] getName] "eco_sell_only_bit2_cell[$inst getId]" $inst]
   dict set copy_of $inst $copy
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
-      set net [new_net "eco_sell_only_bit2_[[$iterm getNet] getId]"]
+      set net [new_net "eco_sell_only_bit2_net[[$iterm getNet] getId]"]
       connect $copy [[$iterm getMTerm] getName] $net
       dict set copy_net [$iterm getNet] $net
     }

@@ -31,6 +31,27 @@ worst data slew at SS is 285.5 ps. Its other figures lie within 0.6 ps
 
 ![Floorplan of release 1.0 (run route-6): macros, cells by unit, pins by interface](runs/floorplan.png)
 
+## Release 1.1 in progress: sell-only accounts
+
+Release 1.1 adds sell-only accounts (flags bit 121, reject reason 5) as a
+functional ECO on the routed database, and is not released yet. The frozen
+RTL and flow still build release 1.0's design, which stays buildable from
+tag `rcs-1.0`. `eco/sell_only/` holds the RTL patch, the bench patch and the
+ECO script, and `make signoff` now signs off the base at `rcs`, applies the
+ECO to the base database of the same run, signs it off at `rcs_sell_only`
+and runs the own checks and the views on the ECO's database. The
+specification (Sell-only ECO) describes the change and its build, and
+`runs/eco_sell_only.rst` the runs so far.
+
+The patched bench passes on the patched RTL with 416.62 orders per 1,000
+cycles, and its mutants and coverage pass. The first whole ECO run (eco-3)
+adds 111 cells with 25 registers and moves no base cell. Its sign-off
+passed routing, DRC, LVS and timing (setup +1.81 ps and hold +1.76 ps at SS)
+but ended in SIGNOFF FAIL: the script named its new nets like their cells,
+which the Verilog readers reject, so every netlist check stopped, and the
+side inverters miss the slew limit. Those misses stand in `signoff/pending`
+and `runs/eco_sell_only.rst`. The target table below is still release 1.0's.
+
 ## RTL freeze
 
 The RTL is frozen at commit 8f6bb7f. Its synthesis gives 8,199.8 um2 of
