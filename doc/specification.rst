@@ -1288,5 +1288,7 @@ the run table).
   router may also move wires of neighbours, so the goal allows 600.
 - Timing: the zero test's new input comes from a register, ahead of the late
   credit compare. The lane's reason bit 0 gets one OR gate behind the limit
-  compares, which have margin at SS. No new cell lies on the egress paths.
+  compares. No new cell lies on the egress paths. The sign-off of run eco-3
+  read the base's worst setup slack at SS (+1.806 ps), but 25 new nets had
+  no parasitics there (``runs/eco_sell_only.rst``).
 
