@@ -6,7 +6,7 @@ CORES ?= 8
 RESULTS := build/flow/results/asap7/rcs/base
 MODELS := $(wildcard model/*.m)
 
-.PHONY: help model formal check-cases bench function coverage place early check-floorplan ci gds views picture xprop scan clocks checks eco-source eco-bench eco eco-signoff eco-xprop eco-scan eco-clocks eco-views eco-checks signoff clean
+.PHONY: help model formal check-cases bench function coverage place early check-floorplan ci gds views picture xprop scan clocks checks eco-source eco-bench eco eco-signoff eco-xprop eco-scan eco-clocks eco-views eco-checks eco-repeat signoff clean
 
 help:
 	@echo "make model            Murphi models (outside CI)"
@@ -20,6 +20,7 @@ help:
 	@echo "make checks           the project's own checks on the final design"
 	@echo "make eco              the sell-only ECO on the routed base database"
 	@echo "make eco-checks       the own checks and the views on the ECO's database"
+	@echo "make eco-repeat       the ECO again from the same start database, compared with the built one"
 	@echo "make signoff          everything from a clean checkout, then signoff and the own checks"
 
 # PROTOCOL MODELS
@@ -129,6 +130,11 @@ eco-views: eco
 	$(PYTHON_EXE) scripts/check_views.py $(ECO_DIR)/views --out $(ECO_DIR)/views/readback
 
 eco-checks: eco-xprop eco-scan eco-clocks eco-views
+
+# The ECO a second time from the same start database, compared byte for byte
+# with the built one (about an hour; not part of signoff)
+eco-repeat: eco
+	$(PYTHON) scripts/eco_repeat.py sell_only --cores $(CORES)
 
 # CI
 ci: check-cases function coverage early check-floorplan eco-bench

@@ -212,9 +212,10 @@ Its rows have the prefix EC.
      - Directed sell-only cases in each lane of the patched bench, and the
        ECO's sign-off (bench on RTL and netlists, equivalence of the ECO's
        database with the patched RTL).
-     - bench pass on the patched RTL (18 of 18 items, ``sell_only`` run).
-       On the ECO's database open: its new nets were named like their
-       cells, so the netlist checks of run eco-3 could not read it
+     - pass: bench on the patched RTL (18 of 18 items, ``sell_only`` run);
+       the sign-off of run eco-4's database ended in SIGNOFF PASS at
+       ``rcs_sell_only``, with equiv and rtl against the patched RTL and the
+       12 bench runs on the synthesized and the final netlist
    * - EC-02
      - The routed database of release 1.0 is not committed, and a clean build
        gives the current flow's database, so an ECO written against object

@@ -1196,7 +1196,10 @@ connection to such a register.
   its sibling's clock net, which is a leaf of the existing tree behind the
   same clock gate, and its scan enable, and it stands in the scan chain just
   ahead of its sibling.
-- The lane logic is six new cells in each lane, written out in the script.
+- The lane logic is five new cells in each lane, written out in the script.
+  One inverter beside dispatch's ``rob_wr_order[82]`` register and one buffer
+  amid the four lanes' ``qty[0]`` registers carry the side bit to the lanes,
+  so that no cell drives a wire across the whole block.
 - The window's logic for reason bit 2 is a copy of the logic for bit 0. Every
   cell on a path from a bit-0 register (lane results, entries and the commit
   stage) to the D pin of a bit-0 register is copied, with each bit-0 register
@@ -1212,7 +1215,10 @@ connection to such a register.
   rest kept. New registers short of the flow's hold margin get buffers ahead
   of their D pins.
 - The base's router settings route the design, antennas are repaired as in
-  the base's route stage, and fill goes back in. The base's own finish stage
+  the base's route stage, and fill goes back in. Where the router stops at a
+  pin without an access point (DRT-1231) on a net that the ECO did not
+  change, that net loses its wires too and the router runs again; only if the
+  same pin stops it again do the nets of the cells around it follow. The base's own finish stage
   then takes the database: setup repair by flavor, egress trim, extraction,
   final report and GDS.
 

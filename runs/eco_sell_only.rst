@@ -108,11 +108,8 @@ What failed:
   ``_014087_`` with ``g_lane[1].u_lane.operand_clk`` on M2) and the core_clk
   trunk ``clknet_0_core_clk``. They appear in
   the first pass and none was removed in 64 iterations, so the router did
-  not rip up the wires it kept against the new routes. The cause is not
-  found yet. The next attempt takes the wires off every net that crosses the
-  gcells of the new cells and their nets, and failing that follows the
-  fallback of routing every net again from the kept guides, at the cost of
-  the nets-rerouted goal.
+  not rip up the wires it kept against the new routes. Run eco-4 found that
+  they are not in the layout that the router writes (below).
 - The script named each new cell's output net like the cell. Verilator and
   Yosys reject such a netlist, so the scan shift check stopped at its
   Verilator build and sign-off's netlist checks could not read the ECO's
@@ -123,9 +120,7 @@ What failed:
   goal of 600 that the estimate set. The goal stays.
 - Each lane's new inverter for the order's side sits beside the lane and
   reads ``u_dispatch.rob_wr_order[82]`` across the block, so the inputs of
-  the four inverters reach 640 ps of slew at SS (limit 320 ps). One inverter
-  beside the dispatch register, with the slew repair of the flow on the new
-  nets, is the fix to try.
+  the four inverters reach 640 ps of slew at SS (limit 320 ps).
 
 Sign-off of run eco-3
 ---------------------
@@ -152,3 +147,147 @@ checks on the database: the clock tables passed (84 judged figures), the
 four-state run on the patched RTL passed, and the scan shift stopped at
 its Verilator build of the same netlist.
 
+
+Run eco-4
+---------
+
+Three changes to ``eco/sell_only/eco.tcl`` after eco-3:
+
+- New output nets are named ``<cell>_y`` and ``<register>_qn``, and the
+  copied cells and their nets ``eco_sell_only_bit2_cell<id>`` and
+  ``eco_sell_only_bit2_net<id>`` (the ids of the start database's objects
+  that they copy).
+- The side bit reaches the lanes through one INVx3 beside
+  ``u_dispatch.rob_wr_order[82]`` and one BUFx4f placed at the mean of the
+  four lanes' ``qty[0]`` registers, which drives the four ``side``
+  registers. With the INVx3 alone driving the four registers, a trial to
+  global route on route-10's database read 322.6 ps of slew at two ``side``
+  D pins (limit 320 ps) with global-route parasitics; with the buffer, the
+  worst pin of a new cell read 237.7 ps there.
+- At DRT-1231 the script first takes the wires off the named pin's net
+  alone, and goes on to the nets of the cells around the pin only if the
+  same pin stops the router again.
+
+Run eco-4 is ``make eco`` (``scripts/eco_run.py sell_only --cores 8``) on
+route-10's database (sha1 30b937264138107ca1553ab44bd7e040044081fd), with
+the synthesis of the patched RTL up to date from eco-3. It added 109 cells
+(25 registers, 20 lane cells, the two side cells, 58 copied cells, 4 in the
+commit stage), no hold buffer, and took the wires off 283 nets: 282 whose
+pins changed, and the scan-enable net of the same DRT-1231 pin as in eco-3,
+after which the router ran to its end in one more round. The router again
+kept a fixed set of markers from its first pass through 64 iterations,
+1,261 of them (560 shorts, 530 end-of-line keep-out, 63 metal spacing, 55
+end-of-line spacing, 41 cut spacing, 12 cut shorts). The finish stage
+changed no flavor (``Setup repair: 0 cells changed flavor``, ``Egress trim:
+0 cells changed flavor``).
+
+Router markers
+~~~~~~~~~~~~~~
+
+The router's checker run afresh on eco-4's routed database
+(``drt::check_drc -box`` on ``5_route.odb``) in the six 20 um squares that
+hold 938 of the 1,261 markers found 129 markers and no short: 78 end-of-line
+keep-out, 17 metal spacing, 14 corner spacing, 12 end-of-line spacing and 8
+minimum width. The same checker on the base's final database finds 141
+markers of those five kinds in those squares; they are the false markers at
+the checker's tile edges that sign-off leaves out. One of the router's
+shorts, between ``_020295_`` and ``_020296_`` at (35.851, 19.278) on M2, was
+read in the database itself: the two wires lie on neighbouring M2 tracks,
+18 nm apart. Sign-off's routing check, which runs the router's checker
+afresh on the whole final database and traces every wire, found no marker
+and no short. The 1,261 markers therefore belong to the incremental
+router's own state and not to the layout that it writes. Why the router
+reports them was not found.
+
+Sign-off of run eco-4
+~~~~~~~~~~~~~~~~~~~~~
+
+The first ``signoff run signoff/rcs_sell_only.toml`` on eco-4's database
+passed every check that judges the design. It ended in SIGNOFF FAIL only on
+the pending rows of eco-3, under which nothing failed any more, and on the
+frozen check's exception for fill, which matched no change. Those rows and
+the exception were removed.
+
+- equiv: the final netlist against the patched RTL's synthesis, passed;
+  rtl passed, with 4 of 30,290 compare points resting on random cycles.
+- gatesim: the patched bench's 12 runs on the synthesized and the final
+  netlist; bench 18 of 18, coverage, mutants 28 of 30 (control 18 of 20).
+- frozen: ports, pins, pin order, outline and placement unchanged;
+  cells added 109, removed 0, resized 0, moved 0, nets rerouted 557.
+- electrical: worst data slew 291.8 ps at SS, on a base cell's pin
+  (``_092934_/A3``); no pin over a limit in either mode at SS, TT or FF.
+- slack: setup +1.806 ps and hold +1.759 ps at SS, the base's figures.
+- routing 5 of 5, DRC (0 judged markers in 63 windows), LVS, power, IR,
+  parasitics, crossings, structure and clocks passed.
+
+Sign-off counts 557 nets whose wires changed against the script's 283 nets
+that lost their wires: the router also moved wires of other nets while it
+routed those. The figure is under the goal of 600 that the estimate set
+before the first run.
+
+After the pending rows were removed, ``signoff run
+signoff/rcs_sell_only.toml --record`` on the same database ended in
+SIGNOFF PASS at ``rcs_sell_only`` (29 passed; antenna, rebuilt, levels and
+faults not applicable) and wrote its figures to ``runs/signoff.csv``.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Base: route-10's sign-off at ``rcs`` and ``make clocks`` on its database.
+ECO: eco-4's sign-off at ``rcs_sell_only`` (the ``--record`` run) and
+``make eco-clocks``. Slack figures are sign-off's, clock figures the clock
+tables' (late arrivals, propagated clocks, one session a corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (route-10)
+     - ECO (eco-4)
+   * - cells after routing
+     - 63,602
+     - 63,711
+   * - cell area
+     - 9,658.96 um2
+     - 9,677.26 um2
+   * - signal wire
+     - 608,066 um
+     - 610,194 um
+   * - setup, func, SS (worst, the egress window)
+     - +1.807 ps
+     - +1.806 ps
+   * - setup, func, SS, worst core_clk path
+     - +5.312 ps (``g_lane[3]`` ``res_win_idx[1]``)
+     - +9.552 ps (``g_lane[1]`` ``res_win_idx[0]`` to a window entry's result clock gate)
+   * - hold, func, SS and FF (the FF path ends at a bank macro's data pin: estimate)
+     - +1.758 and +8.887 ps
+     - +1.759 and +8.554 ps
+   * - worst data slew, SS
+     - 287.1 ps
+     - 291.8 ps
+   * - clock slew, TT
+     - 54.08 ps
+     - 53.99 ps
+   * - core_clk insertion and skew, SS
+     - 244.5 to 301.9 ps, 57.4 ps (9,136 flops)
+     - 244.5 to 302.2 ps, 57.8 ps (9,161 flops)
+   * - core_clk insertion and skew, FF
+     - 148.7 to 194.2 ps, 45.5 ps
+     - 148.6 to 194.5 ps, 45.8 ps
+   * - egress, worst offset to tx_clk, SS and FF
+     - -14.9 and -8.9 ps
+     - -14.9 and -9.0 ps
+   * - SLVT share
+     - 16.2% (10,299 of 63,602)
+     - 16.2% (10,321 of 63,711)
+   * - static IR, VDD and VSS (estimate)
+     - 2.49% and 2.39%
+     - 2.49% and 2.39%
+   * - power at TT (estimate)
+     - 53.50 mW
+     - 53.55 mW
+
+The own checks on eco-4's database (``make -k eco-checks``): the four-state
+run on the patched RTL passed, the scan shift passed through 11 chains with
+9,651 flops (``SCAN PASS: 0 failures``), and the clock tables passed (84
+judged figures).

@@ -11,8 +11,7 @@ gds = "build/eco/sell_only/flow/results/asap7/rcs/sell_only/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/rcs/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "a functional ECO on the routed base: new cells go into free sites and base cells change flavor only; fill and decap cells are removed before the new cells are placed and put back after routing, so they may stand elsewhere"
+reason = "a functional ECO on the routed base: new cells go into free sites and base cells may change flavor only"
 
 # ECO SIZE
 # Bounds from the estimate in the specification (Sell-only ECO), made before

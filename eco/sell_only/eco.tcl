@@ -138,7 +138,24 @@ global_route -start_incremental
 # Reason 5 is the last check before credit. The lane's reason bits 1:0 keep
 # their logic, bit 0 is also set for reason 5, and bit 2 is new:
 #   reason 5 = no earlier failure, a buy (side 0) and flags bit 1 set
+# An inverter beside the reorder buffer's side bit drives a buffer amid the
+# lanes' operand registers, and the buffer drives the four side registers, so
+# that no cell drives a wire across the whole block.
 set rob_side [register u_dispatch.rob_wr_order\[82\]]
+set side_bit [gate INVx3_ASAP7_75t_R eco_sell_only_side $rob_side [list A [pin_net $rob_side QN]]]
+set operands {}
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  lappend operands [register g_lane\[$lane\].u_lane.qty\[0\]]
+}
+set side_lanes [gate BUFx4f_ASAP7_75t_R eco_sell_only_side_lanes [lindex $operands 0] [list A $side_bit]]
+set sum_x 0
+set sum_y 0
+foreach operand $operands {
+  lassign [$operand getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+[$block findInst eco_sell_only_side_lanes] setLocation [expr {$sum_x / 4}] [expr {$sum_y / 4}]
 for { set lane 0 } { $lane < 4 } { incr lane } {
   set prefix "g_lane\[$lane\].u_lane"
   set reason_0 [register $prefix.res_reason\[0\]]
@@ -147,8 +164,7 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
   set operand [register $prefix.qty\[0\]]
   set tag "eco_sell_only_lane$lane"
 
-  set start_side [gate INVx1_ASAP7_75t_R ${tag}_start_side $operand [list A [pin_net $rob_side QN]]]
-  set side [new_register [rtl_name "$prefix.side\$_DFF_P_"] $operand $start_side]
+  set side [new_register [rtl_name "$prefix.side\$_DFF_P_"] $operand $side_lanes]
 
   set d0 [pin_net $reason_0 D]
   set d1 [pin_net $reason_1 D]
@@ -446,12 +462,14 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
 
 # The router computes access points only for the pins of nets that it must
 # route. When it rips up an untouched net beside the changed ones, it stops
-# with DRT-1231 at a pin of that net. The nets of every cell within 5 um of
-# such a pin then lose their wires as well, and the route runs again.
+# with DRT-1231 at a pin of that net. That net then loses its wires as well
+# and the route runs again; if the same pin stops it again, so do the nets of
+# its cell, and then those of every cell within 2 um and 5 um of it.
 proc route_changed { route_args } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  for { set round 0 } { $round < 6 } { incr round } {
+  set tries [dict create]
+  for { set round 0 } { $round < 8 } { incr round } {
     utl::teeStringBegin
     set failed [catch { detailed_route {*}$route_args } message]
     set output [utl::teeStringEnd]
@@ -464,12 +482,23 @@ proc route_changed { route_args } {
     }
     set nets {}
     foreach {line pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
       if { $inst eq "NULL" } {
         error "DRT-1231 names $pin, which the database lacks"
       }
+      set try [expr {[dict exists $tries $pin] ? [dict get $tries $pin] + 1 : 0}]
+      dict set tries $pin $try
+      if { $try == 0 } {
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if { $net ne "NULL" } {
+          lappend nets $net
+        }
+        puts "ECO: no access point at $pin, route round $round, its net routed again"
+        continue
+      }
+      set reach [expr {[lindex {0 0 2 5} [expr {min($try, 3)}]] * $dbu}]
       set box [$inst getBBox]
-      set reach [expr {5 * $dbu}]
       foreach other [$block getInsts] {
         set near [$other getBBox]
         if { [$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
@@ -483,7 +512,7 @@ proc route_changed { route_args } {
           }
         }
       }
-      puts "ECO: no access point at $pin, route round $round"
+      puts "ECO: no access point at $pin, route round $round, nets of cells within [expr {$reach / $dbu}] um routed again"
     }
     incr ::rerouted [reroute $nets]
   }
