@@ -480,7 +480,12 @@ database of the flow (``6_final.odb``) by ``scripts/views.py``, which runs
    * - ``rcs_slow.lib``, ``rcs_typical.lib``, ``rcs_fast.lib``
      - timing models of the cell ``rcs`` at SS (0.63 V, 100 C), TT (0.7 V,
        25 C) and FF (0.77 V, 0 C), all in the functional mode, with every
-       port arc over input slew and output load
+       port arc over input slew and output load, for late arrivals
+   * - ``rcs_slow_early.lib``, ``rcs_typical_early.lib``,
+       ``rcs_fast_early.lib``
+     - early timing models: the same pins, arcs, checks and clock tree paths,
+       with the earliest clock-to-output arrival at each output, for early
+       arrivals (hold at the chip)
    * - ``rcs.v``
      - netlist with the scan chains, without taps, fillers and decaps
    * - ``rcs.spef``
@@ -619,6 +624,19 @@ stock model and writes every table itself:
 - A clock-to-output value is the latest arrival at the pin after the
   launching edge at the block's pin, and the transition table holds the slew
   at the pin. Both run over the clock input's slew and the load.
+- The early model takes the earliest arrival instead, over every path from
+  the launching edge, with the early slew at the pin, and keeps every other
+  table of the model. A model's single table serves a timer's early and late
+  analysis alike, so without the early model a chip's hold check at an
+  output would read the latest arrival. On the views of run eco-4's database
+  (``6_final.odb`` of the sell-only ECO) the earliest arrivals at
+  ``tx_data[0]``, ``rej_data[0]``, ``hrdata[0]`` and ``scan_out[0]`` lie 14
+  to 26 ps (SS), 10 to 18 ps (TT) and 7 to 14 ps (FF) before the latest. The
+  driver fails when an early model's conditions, pins, arcs, checks or clock
+  tree paths differ from its model's, or when one of its delays is later than
+  the model's. Chip timing reads each pair as ``read_liberty -max
+  rcs_slow.lib`` and ``read_liberty -min rcs_slow_early.lib`` (OpenSTA), or
+  the tool's own way of naming a library for min analysis.
 - The clock tree paths come from ``write_timing_model`` itself, written once
   at each clock slew, and run over that slew.
 - Output pins carry no capacitance, because the tables hold the block's own
@@ -737,20 +755,24 @@ on ``u_rcs`` in both views. A driver without loads has no wire, so the SPEF
 cannot annotate it. Such drivers are counted and not failed. The last line
 reads ``READBACK PASS`` or ``READBACK FAIL`` with the number of problems.
 
-For each corner, nine port arcs of the model are compared with the database
+For each corner, 17 port arcs of the model are compared with the database
 itself, timed as ``rcs.v`` with ``rcs.spef``, ``rcs_model.sdc`` and that
 corner's libraries. They are ``core_clk`` to ``tx_clk`` (rise),
 ``tx_data[0]``, ``rej_data[0]`` and ``scan_out[0]``, ``hclk`` to
-``hrdata[0]``, and the setup of ``rxa_data[0]``, ``rxb_data[0]``,
-``hwdata[0]`` and ``scan_in[0]``. Each arc is timed at two input slews and
+``hrdata[0]``, the earliest arrival at the same four outputs, and the setup
+and hold of ``rxa_data[0]``, ``rxb_data[0]``, ``hwdata[0]`` and
+``scan_in[0]``. The model session reads the model with ``read_liberty -max``
+and the early model with ``read_liberty -min``. Each arc is timed at two input slews and
 two loads. 20 ps and 10 fF lie on the models' axes, and 60 ps and 30 fF
 between two of their points, so that the interpolation is checked as well.
 Both sides get the one slew at every input, clock inputs included, the one
 load on every output, no derate, no uncertainty, no input delays, and
 ``tx_clk`` as a plain output. A clock-to-output figure is the latest arrival
-at the output after the clock edge at the block's pin. A setup figure is the
-clock period less the worst setup slack from the input at zero input delay,
-which is the model's setup value. The table goes to ``readback.rst`` in the
+at the output after the clock edge at the block's pin, and an earliest
+figure the earliest arrival there. A setup figure is the clock period less
+the worst setup slack from the input at zero input delay, which is the
+model's setup value, and a hold figure the worst hold slack from the input
+at zero input delay with its sign turned, which is the model's hold value. The table goes to ``readback.rst`` in the
 output folder. A difference over 3 ps fails, and so does a missing figure.
 
 On the views of database 30b93726 every view read back without a problem.
@@ -790,6 +812,16 @@ arcs. The 1.0 models (run route-6, ``runs/views_readback_route6.rst``) had no
 slew axis. They matched the database within 1.5 ps at ideal edges and 10 fF,
 and were off by up to 6.5 ps (``hrdata[0]`` at SS) at 20 ps.
 
+On the views of run eco-4's database, with the early models, the 13 views
+read back without a problem in 3 minutes. The 17 arcs matched the database
+within 0.9 ps (``tx_clk`` at SS, 60 ps and 30 fF), the earliest arrivals
+within 0.5 ps and the hold values within 0.4 ps. Views of the same database
+written before the early models, whose single model served early arrivals
+too, failed the same read-back with ``READBACK FAIL: 48 problems``, each an
+earliest arrival 7.0 to 25.8 ps later in the model than in the database (for
+example ``core_clk to scan_out[0], earliest at 20 ps and 10 fF: model 472.7
+ps, database 446.9 ps, +25.8 ps apart``), while every hold value matched.
+
 A wrong table fails the check. In a copy of these views whose
 ``rcs_slow.lib`` had every table value scaled by 1.05, the read-back ended
 in ``READBACK FAIL: 28 problems``, for example ``core_clk to tx_clk, rise at
@@ -814,10 +846,9 @@ Not covered yet
 - A bit of a bus that loses its pin group in a model still links, because the
   bus type declares it. The read-back then fails only if that bit is among
   the nine arcs it times, and ``scripts/views.py`` only if the corners differ.
-- The read-back compares setup and clock-to-output arcs, with one slew on
-  the data and clock inputs alike. Hold arcs, and check values at unequal
-  slews, are compared only with ``write_timing_model``, at the first data
-  slew (Timing models), because ``flow/views_readback.tcl`` times no hold.
+- The read-back compares its arcs with one slew on the data and clock
+  inputs alike. Check values at unequal slews are compared only with
+  ``write_timing_model``, at the first data slew (Timing models).
 - The reference registers of ``rcs_model.sdc`` are chosen near the mean
   arrival at SS and FF, and the TT model is written from the same file. On
   the final database of run route-3 they lay within 4.1 ps of the mean at TT
@@ -848,8 +879,8 @@ a rebuild:
   two further draws with other seeds judged no marker on the same GDS. No
   run covered every window.
 - The models' port arcs run over input slew (5 to 160 ps) and output load
-  (1 to 40 fF), but the models carry no derate, the read-back compares no
-  hold arc, and no model of the shift mode is written (Hand-off views).
+  (1 to 40 fF), with early models for early arrivals, but the models carry
+  no derate, and no model of the shift mode is written (Hand-off views).
   Models with these axes have been written only from the database of a
   clean base build (sha1 30b93726), not from a release database.
 - The clock buffer ``clkbuf_5_13__f_core_clk`` has no sinks (Not covered

@@ -1294,7 +1294,13 @@ the run table).
   router may also move wires of neighbours, so the goal allows 600.
 - Timing: the zero test's new input comes from a register, ahead of the late
   credit compare. The lane's reason bit 0 gets one OR gate behind the limit
-  compares. No new cell lies on the egress paths. The sign-off of run eco-3
-  read the base's worst setup slack at SS (+1.806 ps), but 25 new nets had
-  no parasitics there (``runs/eco_sell_only.rst``).
+  compares. No new cell lies on the egress paths.
+
+Run eco-4's sign-off measured the cost (``runs/eco_sell_only.rst``): 109
+cells added (the 111 of the estimate less two, since one inverter and one
+buffer now carry the side bit to all four lanes), 18.3 um2 of cell area, no
+base cell moved or resized, and 557 nets rerouted against the goal of 600.
+Setup at SS stays at the base's +1.806 ps (the egress window), the worst
+core_clk path reads +9.6 ps against the base's +5.3 ps, and no flavor
+change was needed.
 

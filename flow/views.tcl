@@ -280,6 +280,7 @@ if { $role eq "shared" } {
   # old figures: an output ignored its new load, and tx_clk kept its arrival
   # after a new clock slew.
   set measured [dict create]
+  set early [dict create]
   foreach clock_slew $slews {
     set column [lsearch $slews $clock_slew]
     foreach data_slew $slews load $loads {
@@ -327,32 +328,38 @@ if { $role eq "shared" } {
       set checks_done [clock milliseconds]
 
       # Clock to output, the latest arrival after the launching edge at the
-      # block's pin, and the slew at the pin.
+      # block's pin and the slew at the pin, for the model; and the earliest
+      # arrival with its slew, for the early model that a top's hold check
+      # reads.
       dict for {pin arcs} $clocked {
         set port_pin [sta::get_port_pin [get_ports $pin]]
         foreach rf {rise fall} {
-          set ends [find_timing_paths -${rf}_to [get_ports $pin] -path_delay max -unconstrained \
-                      -group_path_count 8 -endpoint_path_count 8]
-          foreach arc $arcs {
-            lassign $arc related type table
-            if { $table ne "cell_$rf" } {
-              continue
-            }
-            set launch "[dict get $clock_of $related] [expr {$type eq "rising_edge" ? "^" : "v"}]"
-            set latest ""
-            foreach end $ends {
-              if { ![regexp {^\S+ \S+ \S+ (\S+ [\^v])} [[$end path] tag] -> tag_launch] || $tag_launch ne $launch } {
+          foreach delay_kind {max min} {
+            set ends [find_timing_paths -${rf}_to [get_ports $pin] -path_delay $delay_kind -unconstrained \
+                        -group_path_count 8 -endpoint_path_count 8]
+            foreach arc $arcs {
+              lassign $arc related type table
+              if { $table ne "cell_$rf" } {
                 continue
               }
-              set delay [expr {[$end data_arrival_time] * 1e12 - [dict get $edge_time $launch]}]
-              if { $latest eq "" || $delay > $latest } {
-                set latest $delay
+              set launch "[dict get $clock_of $related] [expr {$type eq "rising_edge" ? "^" : "v"}]"
+              set found ""
+              foreach end $ends {
+                if { ![regexp {^\S+ \S+ \S+ (\S+ [\^v])} [[$end path] tag] -> tag_launch] || $tag_launch ne $launch } {
+                  continue
+                }
+                set delay [expr {[$end data_arrival_time] * 1e12 - [dict get $edge_time $launch]}]
+                if { $found eq "" || ($delay_kind eq "max" ? $delay > $found : $delay < $found) } {
+                  set found $delay
+                }
               }
-            }
-            if { $latest ne "" } {
-              dict set measured [list $pin $related $type cell_$rf] "$column $row" $latest
-              dict set measured [list $pin $related $type ${rf}_transition] "$column $row" \
-                [get_property $port_pin slew_max_$rf]
+              if { $found eq "" } {
+                continue
+              }
+              set tables [expr {$delay_kind eq "max" ? "measured" : "early"}]
+              dict set $tables [list $pin $related $type cell_$rf] "$column $row" $found
+              dict set $tables [list $pin $related $type ${rf}_transition] "$column $row" \
+                [get_property $port_pin slew_${delay_kind}_$rf]
             }
           }
         }
@@ -422,94 +429,106 @@ if { $role eq "shared" } {
     "    variable_1 : input_net_transition;" \
     "    index_1(\"$slew_index\");" \
     "  }"]
-  set file [open [file join $logs ${role}_stock_[lindex $slews 0].lib]]
-  set lines [split [read $file] "\n"]
-  close $file
-  set kept {}
-  set pin ""
-  set direction ""
-  set related ""
-  set type ""
-  set skipping 0
-  set dropped 0
-  set written 0
-  set left 0
-  foreach line $lines {
-    set depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-    if { $skipping > 0 } {
-      incr skipping $depth
-      continue
-    }
-    if { [regexp {^\s*lu_table_template\(} $line] } {
-      if { $templates ne "" } {
-        lappend kept {*}$templates
-        set templates ""
-      }
-      set skipping $depth
-      continue
-    }
-    if { [regexp {^\s*pin\("([^"]*)"\)} $line -> pin] } {
-      set direction ""
-    } elseif { [regexp {^\s*direction\s*:\s*(\w+)} $line -> direction] } {
-    } elseif { $direction eq "output" && [regexp {^(\s*)capacitance\s*:} $line -> indent] } {
-      set line "${indent}capacitance : 0.0000;"
-    } elseif { [regexp {^\s*timing\(\)} $line] } {
-      set related ""
-      set type ""
-    } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]*)"} $line -> related] } {
-    } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type] } {
-    } elseif { [regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} \
-                  $line -> indent table] } {
-      set key [list $pin $related $type $table]
-      if { $pin in $forwarded
-           && (($type eq "rising_edge" && $table in {cell_fall fall_transition})
-               || ($type eq "falling_edge" && $table in {cell_rise rise_transition})) } {
-        set skipping $depth
-        incr dropped
-        continue
-      }
-      if { [regexp {_clock_tree_path$} $type] } {
-        set values [lmap clock_slew $slews {format %.3f [lindex [dict get $stock_tables $clock_slew $key] 0]}]
-        lappend kept "$indent$table\(rcs_clock_tree) \{" \
-          "$indent  index_1(\"$slew_index\");" \
-          "$indent  values(\"[join $values ", "]\");" \
-          "$indent\}"
-      } elseif { [dict exists $measured $key] && [dict size [dict get $measured $key]] == [llength $slews] ** 2 } {
-        set grid [dict get $measured $key]
-        set rows {}
-        for {set first 0} {$first < [llength $slews]} {incr first} {
-          set row {}
-          for {set second 0} {$second < [llength $slews]} {incr second} {
-            lappend row [format %.3f [dict get $grid "$first $second"]]
-          }
-          lappend rows "\"[join $row ", "]\""
-        }
-        if { [regexp {_constraint$} $table] } {
-          lappend kept "$indent$table\(rcs_constraint) \{" \
-            "$indent  index_1(\"$slew_index\");" \
-            "$indent  index_2(\"$slew_index\");"
-        } else {
-          lappend kept "$indent$table\(rcs_delay) \{" \
-            "$indent  index_1(\"$slew_index\");" \
-            "$indent  index_2(\"$load_index\");"
-        }
-        lappend kept "$indent  values([join $rows ", "]);" "$indent\}"
-      } else {
-        lappend kept $line
-        incr left
-        continue
-      }
-      incr written
-      set skipping $depth
-      continue
-    }
-    lappend kept $line
+  # The early model has the model's pins, arcs and checks, with the
+  # earliest clock-to-output arrivals and their slews in place of the latest.
+  set early_tables $measured
+  dict for {key grid} $early {
+    dict set early_tables $key $grid
   }
-  set file [open $out/rcs_$role.lib w]
-  puts -nonewline $file [join $kept "\n"]
-  close $file
+  set all_templates $templates
+  foreach {library tables} [list rcs_$role $measured rcs_${role}_early $early_tables] {
+    set measured $tables
+    set templates $all_templates
+    set file [open [file join $logs ${role}_stock_[lindex $slews 0].lib]]
+    set lines [split [read $file] "\n"]
+    close $file
+    set kept {}
+    set pin ""
+    set direction ""
+    set related ""
+    set type ""
+    set skipping 0
+    set dropped 0
+    set written 0
+    set left 0
+    foreach line $lines {
+      set depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if { $skipping > 0 } {
+        incr skipping $depth
+        continue
+      }
+      if { [regexp {^\s*lu_table_template\(} $line] } {
+        if { $templates ne "" } {
+          lappend kept {*}$templates
+          set templates ""
+        }
+        set skipping $depth
+        continue
+      }
+      if { [regexp {^\s*pin\("([^"]*)"\)} $line -> pin] } {
+        set direction ""
+      } elseif { [regexp {^\s*direction\s*:\s*(\w+)} $line -> direction] } {
+      } elseif { $direction eq "output" && [regexp {^(\s*)capacitance\s*:} $line -> indent] } {
+        set line "${indent}capacitance : 0.0000;"
+      } elseif { [regexp {^\s*timing\(\)} $line] } {
+        set related ""
+        set type ""
+      } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]*)"} $line -> related] } {
+      } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type] } {
+      } elseif { [regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} \
+                    $line -> indent table] } {
+        set key [list $pin $related $type $table]
+        if { $pin in $forwarded
+             && (($type eq "rising_edge" && $table in {cell_fall fall_transition})
+                 || ($type eq "falling_edge" && $table in {cell_rise rise_transition})) } {
+          set skipping $depth
+          incr dropped
+          continue
+        }
+        if { [regexp {_clock_tree_path$} $type] } {
+          set values [lmap clock_slew $slews {format %.3f [lindex [dict get $stock_tables $clock_slew $key] 0]}]
+          lappend kept "$indent$table\(rcs_clock_tree) \{" \
+            "$indent  index_1(\"$slew_index\");" \
+            "$indent  values(\"[join $values ", "]\");" \
+            "$indent\}"
+        } elseif { [dict exists $measured $key] && [dict size [dict get $measured $key]] == [llength $slews] ** 2 } {
+          set grid [dict get $measured $key]
+          set rows {}
+          for {set first 0} {$first < [llength $slews]} {incr first} {
+            set row {}
+            for {set second 0} {$second < [llength $slews]} {incr second} {
+              lappend row [format %.3f [dict get $grid "$first $second"]]
+            }
+            lappend rows "\"[join $row ", "]\""
+          }
+          if { [regexp {_constraint$} $table] } {
+            lappend kept "$indent$table\(rcs_constraint) \{" \
+              "$indent  index_1(\"$slew_index\");" \
+              "$indent  index_2(\"$slew_index\");"
+          } else {
+            lappend kept "$indent$table\(rcs_delay) \{" \
+              "$indent  index_1(\"$slew_index\");" \
+              "$indent  index_2(\"$load_index\");"
+          }
+          lappend kept "$indent  values([join $rows ", "]);" "$indent\}"
+        } else {
+          lappend kept $line
+          incr left
+          continue
+        }
+        incr written
+        set skipping $depth
+        continue
+      }
+      lappend kept $line
+    }
+    set kept [lmap line $kept {regsub "^library \\(rcs_$role\\)" $line "library ($library)"}]
+    set file [open $out/$library.lib w]
+    puts -nonewline $file [join $kept "\n"]
+    close $file
+    puts $figures "tables $library $written $left"
+  }
   puts $figures "forwarded $forwarded $dropped"
-  puts $figures "tables $written $left"
 }
 
 puts $figures "end"

@@ -5,8 +5,18 @@ set figures [open $::env(READBACK_FIGURES) w]
 foreach lef $::env(READBACK_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(READBACK_LIBS) {
-  read_liberty $lib
+# A model is read for late arrivals and its early model for early ones.
+if { [info exists ::env(READBACK_MIN_LIBS)] } {
+  foreach lib $::env(READBACK_LIBS) {
+    read_liberty -max $lib
+  }
+  foreach lib $::env(READBACK_MIN_LIBS) {
+    read_liberty -min $lib
+  }
+} else {
+  foreach lib $::env(READBACK_LIBS) {
+    read_liberty $lib
+  }
 }
 read_verilog $::env(READBACK_NETLIST)
 link_design $::env(READBACK_TOP)
@@ -55,31 +65,41 @@ proc annotation {} {
 }
 
 # Arrivals count from the launching edge at time 0, so a clock-to-output
-# figure is the port's latest arrival. A setup figure is the clock period
+# figure is the port's latest arrival, and an "earliest" figure its earliest
+# arrival, which a top's hold check reads. A setup figure is the clock period
 # less the worst setup slack from the port with a zero input delay, which is
 # the model's setup value (data delay less clock latency plus the flop's own
-# setup) for the same capture clock.
+# setup) for the same capture clock. A hold figure is the worst hold slack
+# from the port at zero input delay with its sign turned, which is the
+# model's hold value (clock latency plus the flop's own hold less the
+# shortest data delay).
 proc measure {port clock kind} {
   set object [get_ports $port]
-  if { $kind eq "setup" } {
+  if { $kind in {setup hold} } {
     set_input_delay 0 -clock [get_clocks $clock] $object
-    set ends [find_timing_paths -from $object -to [get_clocks $clock] -path_delay max]
+    set delay [expr {$kind eq "setup" ? "max" : "min"}]
+    set ends [find_timing_paths -from $object -to [get_clocks $clock] -path_delay $delay]
     if { [llength $ends] == 0 } {
       return none
     }
-    set period [get_property [get_clocks $clock] period]
-    return [expr {$period - [get_property [lindex $ends 0] slack]}]
+    set slack [get_property [lindex $ends 0] slack]
+    if { $kind eq "hold" } {
+      return [expr {-$slack}]
+    }
+    return [expr {[get_property [get_clocks $clock] period] - $slack}]
   }
   set pin [sta::get_port_pin $object]
   set edges [expr {$kind eq "rise" ? {rise} : {rise fall}}]
-  set latest ""
+  set early [expr {$kind eq "earliest"}]
+  set found ""
   foreach edge $edges {
-    set arrival [get_property $pin arrival_max_$edge]
-    if { $arrival ne "" && abs($arrival) < 1e20 && ($latest eq "" || $arrival > $latest) } {
-      set latest $arrival
+    set arrival [get_property $pin arrival_[expr {$early ? "min" : "max"}]_$edge]
+    if { $arrival ne "" && abs($arrival) < 1e20
+         && ($found eq "" || ($early ? $arrival < $found : $arrival > $found)) } {
+      set found $arrival
     }
   }
-  return [expr {$latest eq "" ? "none" : $latest}]
+  return [expr {$found eq "" ? "none" : $found}]
 }
 
 # The outputs are measured first, before any input has a delay that could
@@ -89,9 +109,9 @@ proc arcs {} {
   set_input_transition $::env(READBACK_SLEW) [all_inputs]
   set_load $::env(READBACK_LOAD) [all_outputs]
   sta::worst_slack_cmd max
-  foreach setup {0 1} {
+  foreach input {0 1} {
     foreach {port clock kind} $::env(READBACK_ARCS) {
-      if { ($kind eq "setup") == $setup } {
+      if { ($kind in {setup hold}) == $input } {
         puts $::figures "arc $port $clock $kind [measure $port $clock $kind]"
       }
     }

@@ -16,7 +16,7 @@ SCRIPT = os.path.join(ROOT, "flow", "views_readback.tcl")
 CORNERS = [("slow", ["SLOW_LIB_FILES"]), ("typical", ["TC_NLDM_LIB_FILES", "ADDITIONAL_LIBS"]),
            ("fast", ["FAST_LIB_FILES"])]
 VIEWS = ["rcs.lef", "rcs.v", "rcs.spef", "rcs.sdc", "rcs_shift.sdc", "rcs_model.sdc"] + \
-    ["rcs_%s.lib" % corner for corner, _ in CORNERS]
+    ["rcs_%s%s.lib" % (corner, early) for corner, _ in CORNERS for early in ("", "_early")]
 GDS_TOLERANCE = 0.005
 
 # ARCS COMPARED
@@ -25,9 +25,13 @@ GDS_TOLERANCE = 0.005
 # input delays and tx_clk as a plain output. Each arc is timed at two slews
 # and two loads. 20 ps and 10 fF lie on the models' axes, and 60 ps and
 # 30 fF between two of their points, so that the interpolation is checked too.
+# A model session reads the model for late arrivals and the early model for
+# early ones, as chip timing does (read_liberty -max and -min).
 # A "rise" or "output" figure is the latest arrival at the output after the
 # clock edge at the block's pin (rise only, or the later of rise and fall),
-# and a "setup" figure the model's setup value at the input.
+# an "earliest" figure the earliest arrival there (the earlier of rise and
+# fall), and a "setup" or "hold" figure the model's setup or hold value at
+# the input.
 SLEWS = [20.0, 60.0]
 LOADS = [10.0, 30.0]
 TOLERANCE = 3.0
@@ -41,6 +45,14 @@ ARCS = [
     ("rxb_data[0]", "rxb_clk", "setup"),
     ("hwdata[0]", "hclk", "setup"),
     ("scan_in[0]", "core_clk", "setup"),
+    ("tx_data[0]", "core_clk", "earliest"),
+    ("rej_data[0]", "core_clk", "earliest"),
+    ("hrdata[0]", "hclk", "earliest"),
+    ("scan_out[0]", "core_clk", "earliest"),
+    ("rxa_data[0]", "rxa_clk", "hold"),
+    ("rxb_data[0]", "rxb_clk", "hold"),
+    ("hwdata[0]", "hclk", "hold"),
+    ("scan_in[0]", "core_clk", "hold"),
 ]
 
 # A warning about an object that a reader could not match, for example
@@ -65,9 +77,9 @@ def verdict(summary):
 
 
 def arc_label(port, clock, kind):
-    if kind == "setup":
-        return "%s setup to %s" % (port, clock)
-    return "%s to %s%s" % (clock, port, ", rise" if kind == "rise" else "")
+    if kind in ("setup", "hold"):
+        return "%s %s to %s" % (port, kind, clock)
+    return "%s to %s%s" % (clock, port, {"rise": ", rise", "earliest": ", earliest"}.get(kind, ""))
 
 
 # NETLIST PORTS
@@ -326,6 +338,7 @@ def main():
             sessions.append(("model_" + suffix, dict(point, READBACK_ROLE="model", READBACK_TOP="rcs_readback",
                                                      READBACK_LEFS=settings["TECH_LEF"] + " " + view["rcs.lef"],
                                                      READBACK_LIBS=view["rcs_%s.lib" % corner],
+                                                     READBACK_MIN_LIBS=view["rcs_%s_early.lib" % corner],
                                                      READBACK_NETLIST=wrapper, READBACK_SDC=view["rcs_model.sdc"])))
             sessions.append(("database_" + suffix, dict(flat, READBACK_ROLE="database",
                                                         READBACK_LIBS=libraries[corner],
@@ -386,8 +399,10 @@ def main():
                        "and the database as rcs.v with rcs.spef and rcs_model.sdc at the same corner, both with "
                        "one slew on every input (%s ps) and one load on every output (%s fF), no derate and no "
                        "uncertainty. A clock-to-output figure is the latest arrival at the pin after the clock "
-                       "edge at the block's pin, a setup figure the clock period less the worst setup slack from "
-                       "the pin at zero input delay. A difference over %g ps fails.\n\n"
+                       "edge at the block's pin (an earliest figure the earliest), a setup figure the clock period "
+                       "less the worst setup slack from the pin at zero input delay, and a hold figure the worst "
+                       "hold slack from the pin at zero input delay with its sign turned. A difference over %g ps "
+                       "fails.\n\n"
                        % (args.views, " and ".join("%g" % slew for slew in args.slews),
                           " and ".join("%g" % load for load in args.loads), args.tolerance))
         document.write(table(headers, rows) + "\n\n")

@@ -305,6 +305,42 @@ def check_models(out, present):
             if keys:
                 fail("%s %s %d arcs against rcs_slow.lib, for example %s"
                      % (name, label, len(keys), " ".join("%s<-%s:%s" % key[:3] for key in keys[:3])))
+    # EARLY MODELS
+    # Each early model has its model's conditions, pins and arcs, the same
+    # checks, and no clock-to-output arrival later than the model's.
+    for corner, (conditions, pins, arcs) in outlines.items():
+        name = "rcs_%s_early.lib" % corner
+        if name not in present:
+            continue
+        early_conditions, early_pins, early_arcs = model_outline(os.path.join(out, name))
+        counts = table_axes(os.path.join(out, name), early_arcs)
+        if counts.get("other"):
+            fail("%s: %d tables lack an input slew or output load axis" % (name, counts["other"]))
+        if early_conditions != conditions or early_pins != pins or set(early_arcs) != set(arcs):
+            fail("%s: conditions, pins or arcs differ from rcs_%s.lib" % (name, corner))
+            continue
+        later = []
+        changed = 0
+        for key, tables in arcs.items():
+            for table, late in tables.items():
+                early = early_arcs[key].get(table, {})
+                if table.endswith("_constraint") or key[2].endswith("_clock_tree_path"):
+                    if early.get("values") != late.get("values"):
+                        fail("%s: %s of %s<-%s:%s differs from rcs_%s.lib" % (name, table, *key[:3], corner))
+                    continue
+                pairs = list(zip(early.get("values", []), late.get("values", [])))
+                if len(pairs) != len(late.get("values", [])) or not pairs:
+                    fail("%s: %s of %s<-%s:%s has another size than in rcs_%s.lib" % (name, table, *key[:3], corner))
+                    continue
+                if table.startswith("cell_"):
+                    changed += any(first < second for first, second in pairs)
+                    if any(first > second + 1e-3 for first, second in pairs):
+                        later.append("%s<-%s:%s" % key[:3])
+        print("%s: %d delay tables earlier than in rcs_%s.lib" % (name, changed, corner))
+        if later:
+            fail("%s: %d delay tables later than in rcs_%s.lib, for example %s"
+                 % (name, len(later), corner, " ".join(later[:3])))
+
     seen = {}
     for corner, (conditions, _, _) in outlines.items():
         key = (conditions.get("voltage"), conditions.get("temperature"))
@@ -372,6 +408,7 @@ def check_shared(out, figures, present):
 
 def check_model(path, figures, terminals):
     name = os.path.basename(path)
+    library = name[:-len(".lib")]
 
     # write_timing_model lists the supply terminals as plain input pins.
     count = liberty_pins(path)
@@ -383,7 +420,8 @@ def check_model(path, figures, terminals):
 
     # Every table of the stock model is replaced, and at the first data slew
     # the check values match write_timing_model's own.
-    for written, left in figures.get("tables", []):
+    tables = [fields[1:] for fields in figures.get("tables", []) if fields[0] == library]
+    for written, left in tables:
         print("%s: %s tables timed on the database, %s left from write_timing_model" % (name, written, left))
         if int(left) or not int(written):
             fail("%s: %s tables left from write_timing_model, %s timed" % (name, left, written))
@@ -392,7 +430,7 @@ def check_model(path, figures, terminals):
               % (name, compared, difference, arc))
         if not int(compared) or not float(difference) <= CROSSCHECK_TOLERANCE:
             fail("%s: check arc %s is %s ps from write_timing_model" % (name, arc, difference))
-    if not figures.get("tables") or not figures.get("crosscheck"):
+    if not tables or not figures.get("crosscheck"):
         fail("%s: the session gave no table or cross-check figures" % name)
 
     # Each forwarded clock has a rising_edge and a falling_edge arc, and each
@@ -431,7 +469,8 @@ def main():
         return verdict("")
 
     # Old views are removed first, so that none of them can stand in for a missing one.
-    views = SHARED_VIEWS + SHIFT_VIEWS + ["rcs_%s.lib" % corner for corner, _ in CORNERS] + ["rcs.gds"]
+    views = SHARED_VIEWS + SHIFT_VIEWS + ["rcs_%s%s.lib" % (corner, early) for corner, _ in CORNERS
+                                          for early in ("", "_early")] + ["rcs.gds"]
     for name in views:
         if os.path.isfile(os.path.join(args.out, name)):
             os.remove(os.path.join(args.out, name))
@@ -488,9 +527,9 @@ def main():
     if shared is not None:
         terminals = check_shared(args.out, shared, present)
         for corner, _ in CORNERS:
-            name = "rcs_%s.lib" % corner
-            if name in present:
-                check_model(os.path.join(args.out, name), models.get(corner) or {}, terminals)
+            for name in ("rcs_%s.lib" % corner, "rcs_%s_early.lib" % corner):
+                if name in present:
+                    check_model(os.path.join(args.out, name), models.get(corner) or {}, terminals)
         check_models(args.out, present)
         if shift is not None:
             check_shift(args.out, present)

@@ -44,13 +44,16 @@ specification (Sell-only ECO) describes the change and its build, and
 `runs/eco_sell_only.rst` the runs so far.
 
 The patched bench passes on the patched RTL with 416.62 orders per 1,000
-cycles, and its mutants and coverage pass. The first whole ECO run (eco-3)
-adds 111 cells with 25 registers and moves no base cell. Its sign-off
-passed routing, DRC, LVS and timing (setup +1.81 ps and hold +1.76 ps at SS)
-but ended in SIGNOFF FAIL: the script named its new nets like their cells,
-which the Verilog readers reject, so every netlist check stopped, and the
-side inverters miss the slew limit. Those misses stand in `signoff/pending`
-and `runs/eco_sell_only.rst`. The target table below is still release 1.0's.
+cycles and 21.5 cycles of latency, and its mutants and coverage pass. Run
+eco-4 applied the ECO to route-10's base database (sha1 30b93726): 109 cells
+added with 25 registers, no base cell moved or resized, 557 nets rerouted.
+Its sign-off ended in SIGNOFF PASS at `rcs_sell_only` (29 passed), with
+setup +1.806 ps and hold +1.759 ps at SS, equivalence with the patched RTL,
+and `core_clk` at 244.5 to 302.2 ps with 57.8 ps of skew at SS; the four-state
+run, the scan shift and the clock tables pass on its database
+(`runs/eco_sell_only.rst`). Release 1.1 is not released yet: its release run,
+one clean `make signoff` of the release commit, has not been made, so the
+target table below is still release 1.0's.
 
 ## RTL freeze
 
