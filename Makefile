@@ -6,7 +6,7 @@ CORES ?= 8
 RESULTS := build/flow/results/asap7/rcs/base
 MODELS := $(wildcard model/*.m)
 
-.PHONY: help model formal check-cases bench function coverage place early check-floorplan ci gds views picture xprop scan clocks checks eco-source eco-bench eco eco-signoff eco-xprop eco-scan eco-clocks eco-views eco-checks eco-repeat signoff clean
+.PHONY: help model formal check-cases bench function coverage place early check-floorplan ci gds views picture xprop scan clocks checks eco-source eco-bench eco eco-signoff eco-xprop eco-scan eco-clocks eco-views eco-checks eco-repeat release-table signoff clean
 
 help:
 	@echo "make model            Murphi models (outside CI)"
@@ -130,6 +130,11 @@ eco-views: eco
 	$(PYTHON_EXE) scripts/check_views.py $(ECO_DIR)/views --out $(ECO_DIR)/views/readback
 
 eco-checks: eco-xprop eco-scan eco-clocks eco-views
+
+# The README's table of targets from a release run, whose make signoff
+# output was kept: make signoff 2>&1 | tee build/signoff.log
+release-table:
+	$(PYTHON) scripts/release_table.py --log build/signoff.log
 
 # The ECO a second time from the same start database, compared byte for byte
 # with the built one (about an hour; not part of signoff)
