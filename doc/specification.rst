@@ -1222,6 +1222,11 @@ connection to such a register.
   then takes the database: setup repair by flavor, egress trim, extraction,
   final report and GDS.
 
+``make eco-repeat`` (``scripts/eco_repeat.py``) runs the script and the
+finish stage again from the same start database in a folder of its own and
+compares the routed and final databases, netlist, DEF, SPEF (without its
+date line) and scan chain list with the built ones byte for byte.
+
 The ECO has its own sign-off configuration, ``signoff/rcs_sell_only.toml``,
 with the same limits. Its ``[frozen]`` table names the start database and
 keeps the ports, pins, pin order, outline and placement.

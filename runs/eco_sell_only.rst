@@ -291,3 +291,31 @@ The own checks on eco-4's database (``make -k eco-checks``): the four-state
 run on the patched RTL passed, the scan shift passed through 11 chains with
 9,651 flops (``SCAN PASS: 0 failures``), and the clock tables passed (84
 judged figures).
+
+Run eco-5: the ECO repeated
+---------------------------
+
+Run eco-5 is ``make eco-repeat`` (``scripts/eco_repeat.py sell_only --cores
+8``): the same script and the base's finish stage from the same start
+database (route-10, sha1 30b93726), in a folder of its own, compared with
+eco-4's results. An earlier attempt was killed by the kernel for memory
+during its detailed route, while a sign-off run, the views' read-back and a
+local CI run shared the machine; eco-5 ran beside the local CI run, the
+views and their read-back, with no sign-off run.
+
+::
+
+   eco_repeat: 5_route.odb      built 41cc838582c646f79a158118a3c6c96d6661a907 repeated 41cc838582c646f79a158118a3c6c96d6661a907 same
+   eco_repeat: scan_chains.txt  built bf473eaf40ac06d266cb97622d7fd1a0093186cc repeated bf473eaf40ac06d266cb97622d7fd1a0093186cc same
+   eco_repeat: 6_final.odb      built 41cc838582c646f79a158118a3c6c96d6661a907 repeated 41cc838582c646f79a158118a3c6c96d6661a907 same
+   eco_repeat: 6_final.v        built 66b9d269e70c54be0dce15f53093d980ae8fa5ff repeated 66b9d269e70c54be0dce15f53093d980ae8fa5ff same
+   eco_repeat: 6_final.def      built 494f2d6671acbb1432764f7181f0e92920929437 repeated 494f2d6671acbb1432764f7181f0e92920929437 same
+   eco_repeat: 6_final.spef     built 706ac23f2a5d16cac36adfed4c63238ba5ab5a31 repeated 706ac23f2a5d16cac36adfed4c63238ba5ab5a31 same
+   eco_repeat: sell_only twice from start database 30b937264138107ca1553ab44bd7e040044081fd: the same results
+
+The repeat printed the same script lines as eco-4 (109 cells, the same
+DRT-1231 pin, 283 nets, 1,261 router markers). The first comparison found
+the SPEFs different in their ``*DATE`` line alone, the time of extraction;
+the comparison now leaves that line out, and the SHA-1 above is of the rest.
+The GDS is not compared. With two lines of the repeat's ``scan_chains.txt``
+swapped, the comparison reported ``1 of 6 results differ`` and exited 1.

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Run an ECO a second time from the start database of the built one, in a
-folder of its own, and compare the results byte for byte.
+folder of its own, and compare the results byte for byte (a SPEF without
+its *DATE line).
 
 The same script (eco/NAME/eco.tcl) and the base's finish stage run through the
 flow's make targets as scripts/eco_run.py runs them. The check fails when a
 result is missing or differs, or when the base database changed since the ECO
 was built."""
 import argparse
+import hashlib
 import os
 import shutil
 import subprocess
@@ -16,6 +18,19 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_run import BASE, ROOT, sha1  # noqa: E402
 
 RESULTS = ["5_route.odb", "scan_chains.txt", "6_final.odb", "6_final.v", "6_final.def", "6_final.spef"]
+
+
+def content_sha1(path):
+    """The file's SHA-1, for a SPEF without its *DATE line, which holds the
+    time of extraction."""
+    if not path.endswith(".spef"):
+        return sha1(path)
+    hasher = hashlib.sha1()
+    with open(path, "rb") as handle:
+        for line in handle:
+            if not line.startswith(b"*DATE "):
+                hasher.update(line)
+    return hasher.hexdigest()
 
 
 def main():
@@ -65,7 +80,7 @@ def compare(eco, built, repeated, start_sha1):
         path = os.path.join(repeated, name)
         if not os.path.isfile(path):
             sys.exit(f"eco_repeat: the repeat left no {name}")
-        first, second = sha1(os.path.join(built, name)), sha1(path)
+        first, second = content_sha1(os.path.join(built, name)), content_sha1(path)
         print(f"eco_repeat: {name:16} built {first} repeated {second} {'same' if first == second else 'DIFFERENT'}")
         differ += first != second
     verdict = "the same results" if differ == 0 else f"{differ} of {len(RESULTS)} results differ"

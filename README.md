@@ -50,8 +50,9 @@ added with 25 registers, no base cell moved or resized, 557 nets rerouted.
 Its sign-off ended in SIGNOFF PASS at `rcs_sell_only` (29 passed), with
 setup +1.806 ps and hold +1.759 ps at SS, equivalence with the patched RTL,
 and `core_clk` at 244.5 to 302.2 ps with 57.8 ps of skew at SS; the four-state
-run, the scan shift and the clock tables pass on its database
-(`runs/eco_sell_only.rst`). Release 1.1 is not released yet: its release run,
+run, the scan shift, the clock tables and the views' read-back pass on its
+database, and run eco-5 repeated it from the same start database with
+byte-identical results (`runs/eco_sell_only.rst`). Release 1.1 is not released yet: its release run,
 one clean `make signoff` of the release commit, has not been made, so the
 target table below is still release 1.0's.
 
