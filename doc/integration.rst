@@ -584,10 +584,19 @@ read from the tables at the slew given on ``core_clk``.
      - 213
 
 The egress slack on a wrapper around each model, with ``tx_clk`` generated
-on the instance's pin and the egress constraints of ``rcs.sdc`` (without
-derate and uncertainty), was read once in OpenSTA, on the models of run
-route-3: 45 and 22 ps of setup and hold slack at SS, 43 and 27 ps at TT, 41
-and 30 ps at FF. It was not repeated on later views.
+on the instance's pin and the egress constraints of the flow's SDC (without
+derate and uncertainty), is part of the read-back (Read-back). On the views
+of run eco-4's database at 20 ps and 10 fF it is 30.6 and 6.2 ps of setup and
+hold slack at SS, 33.0 and 15.9 ps at TT, and 33.0 and 20.6 ps at FF, each
+within 0.4 ps of the database timed the same way without clock
+reconvergence pessimism removal (CRPR). The database with CRPR has 14.1 ps
+more of each at SS, 10.3 ps at TT and 8.2 ps at FF: the clock path that
+``tx_clk`` and the egress flops share inside the block is taken early on one
+side and late on the other through the models, and no Liberty model can
+carry that credit. With 30 fF on every output the models give -0.7 ps of
+egress hold at SS, where the database with CRPR has +13.0 ps (Open items).
+The block's own sign-off judges the egress window with CRPR on the
+database.
 
 ``write_timing_model`` (OpenSTA's ``make_timing_model``) cannot give these
 tables. Its only options are ``-scene``, ``-library_name`` and
@@ -755,13 +764,16 @@ on ``u_rcs`` in both views. A driver without loads has no wire, so the SPEF
 cannot annotate it. Such drivers are counted and not failed. The last line
 reads ``READBACK PASS`` or ``READBACK FAIL`` with the number of problems.
 
-For each corner, 17 port arcs of the model are compared with the database
+For each corner, 19 figures of the model are compared with the database
 itself, timed as ``rcs.v`` with ``rcs.spef``, ``rcs_model.sdc`` and that
 corner's libraries. They are ``core_clk`` to ``tx_clk`` (rise),
 ``tx_data[0]``, ``rej_data[0]`` and ``scan_out[0]``, ``hclk`` to
-``hrdata[0]``, the earliest arrival at the same four outputs, and the setup
+``hrdata[0]``, the earliest arrival at the same four outputs, the setup
 and hold of ``rxa_data[0]``, ``rxb_data[0]``, ``hwdata[0]`` and
-``scan_in[0]``. The model session reads the model with ``read_liberty -max``
+``scan_in[0]``, and the worst egress setup and hold slack against forwarded
+``tx_clk`` under the flow's egress constraints, with the clock generated on
+``u_rcs/tx_clk`` in the model session and on the port in the database
+session. The model session reads the model with ``read_liberty -max``
 and the early model with ``read_liberty -min``. Each arc is timed at two input slews and
 two loads. 20 ps and 10 fF lie on the models' axes, and 60 ps and 30 fF
 between two of their points, so that the interpolation is checked as well.
@@ -772,7 +784,10 @@ at the output after the clock edge at the block's pin, and an earliest
 figure the earliest arrival there. A setup figure is the clock period less
 the worst setup slack from the input at zero input delay, which is the
 model's setup value, and a hold figure the worst hold slack from the input
-at zero input delay with its sign turned, which is the model's hold value. The table goes to ``readback.rst`` in the
+at zero input delay with its sign turned, which is the model's hold value.
+The database's egress figures are taken without CRPR, as a timer sees the
+models, and its egress slack with CRPR is written beside them in a second
+table, not judged, with the credit that the models lose. The table goes to ``readback.rst`` in the
 output folder. A difference over 3 ps fails, and so does a missing figure.
 
 On the views of database 30b93726 every view read back without a problem.
@@ -813,9 +828,11 @@ slew axis. They matched the database within 1.5 ps at ideal edges and 10 fF,
 and were off by up to 6.5 ps (``hrdata[0]`` at SS) at 20 ps.
 
 On the views of run eco-4's database, with the early models, the 13 views
-read back without a problem in 3 minutes. The 17 arcs matched the database
-within 0.9 ps (``tx_clk`` at SS, 60 ps and 30 fF), the earliest arrivals
-within 0.5 ps and the hold values within 0.4 ps. Views of the same database
+read back without a problem in 3 minutes. The 19 figures matched the
+database within 0.9 ps (``tx_clk`` at SS, 60 ps and 30 fF), the earliest
+arrivals within 0.5 ps, the hold values within 0.4 ps and the egress slacks
+within 0.4 ps. Compared with the database's egress slack with CRPR, the
+egress figures failed by 7.7 to 14.3 ps, the CRPR credit above. Views of the same database
 written before the early models, whose single model served early arrivals
 too, failed the same read-back with ``READBACK FAIL: 48 problems``, each an
 earliest arrival 7.0 to 25.8 ps later in the model than in the database (for
@@ -881,8 +898,15 @@ a rebuild:
 - The models' port arcs run over input slew (5 to 160 ps) and output load
   (1 to 40 fF), with early models for early arrivals, but the models carry
   no derate, and no model of the shift mode is written (Hand-off views).
-  Models with these axes have been written only from the database of a
-  clean base build (sha1 30b93726), not from a release database.
+  Models with these axes have been written from the database of a clean
+  base build (sha1 30b93726) and, with the early models, from run eco-4's
+  database, not yet from a release database.
+- The models lose the CRPR credit of the clock path that ``tx_clk`` and the
+  egress flops share: a chip timer that reads them finds the egress window
+  14.1 ps (SS), 10.3 ps (TT) and 8.2 ps (FF) tighter on both sides than the
+  block's database, and at 30 fF on every output it reports -0.7 ps of
+  egress hold at SS where the database has +13.0 ps (Timing models). The
+  block's sign-off judges the egress window on the database with CRPR.
 - The clock buffer ``clkbuf_5_13__f_core_clk`` has no sinks (Not covered
   yet). It costs a little clock power and no timing.
 - Two surviving mutants of the sign-off draw (7 and 23) rest on hand

@@ -74,6 +74,9 @@ proc annotation {} {
 # model's hold value (clock latency plus the flop's own hold less the
 # shortest data delay).
 proc measure {port clock kind} {
+  if { $kind in {egress_setup egress_hold} } {
+    return [egress $kind]
+  }
   set object [get_ports $port]
   if { $kind in {setup hold} } {
     set_input_delay 0 -clock [get_clocks $clock] $object
@@ -102,16 +105,58 @@ proc measure {port clock kind} {
   return [expr {$found eq "" ? "none" : $found}]
 }
 
+# EGRESS AT THE TOP
+# The egress constraints of the flow's SDC, on forwarded tx_clk: each output
+# within 40 ps of the tx_clk edge that the same core_clk edge forwards. The
+# clock is generated at the block's tx_clk pin, on u_rcs in the model
+# session, so that its latency comes through the model's arc. Setup reads
+# the model's late arrivals, and hold the early model's. The worst slack
+# over tx_data, tx_valid and tx_tag is the figure. A model cannot carry the
+# clock reconvergence pessimism removal (CRPR) of the clock path that
+# tx_clk and the egress flops share inside the block, so the database's
+# figure is taken without CRPR, as a timer sees the models; its figure with
+# CRPR is written beside it.
+proc egress {kind} {
+  set ports [get_ports {tx_data[*] tx_valid tx_tag[*]}]
+  if { ![info exists ::egress_clock] } {
+    if { $::env(READBACK_ROLE) eq "model" } {
+      set pin [get_pins u_rcs/tx_clk]
+    } else {
+      set pin [get_ports tx_clk]
+    }
+    set ::egress_clock [create_generated_clock -name egress_tx_clk -source [get_ports core_clk] \
+                          -divide_by 1 $pin]
+    set_propagated_clock [get_clocks egress_tx_clk]
+    set_output_delay -clock [get_clocks egress_tx_clk] -max -40 $ports
+    set_output_delay -clock [get_clocks egress_tx_clk] -min 40 $ports
+    set_multicycle_path -setup 0 -to $ports
+    set_multicycle_path -hold -1 -to $ports
+  }
+  set delay [expr {$kind eq "egress_setup" ? "max" : "min"}]
+  if { $::env(READBACK_ROLE) eq "database" } {
+    set ends [find_timing_paths -to $ports -path_delay $delay]
+    puts $::figures "crpr $kind [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]"
+    sta::set_crpr_enabled 0
+  }
+  # A path end is read before the setting changes again, since a change
+  # of the setting frees the path ends found under it.
+  set ends [find_timing_paths -to $ports -path_delay $delay]
+  set slack [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]
+  sta::set_crpr_enabled 1
+  return $slack
+}
+
 # The outputs are measured first, before any input has a delay that could
-# reach them. A search is forced before the first arrival is read, since
+# reach them, and the egress at the top last. A search is forced before the first arrival is read, since
 # reading one from an unbuilt timing graph crashes openroad.
 proc arcs {} {
   set_input_transition $::env(READBACK_SLEW) [all_inputs]
   set_load $::env(READBACK_LOAD) [all_outputs]
   sta::worst_slack_cmd max
-  foreach input {0 1} {
+  foreach pass {0 1 2} {
     foreach {port clock kind} $::env(READBACK_ARCS) {
-      if { ($kind in {setup hold}) == $input } {
+      set wanted [expr {$kind in {egress_setup egress_hold} ? 2 : ($kind in {setup hold} ? 1 : 0)}]
+      if { $wanted == $pass } {
         puts $::figures "arc $port $clock $kind [measure $port $clock $kind]"
       }
     }

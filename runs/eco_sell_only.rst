@@ -319,3 +319,19 @@ the SPEFs different in their ``*DATE`` line alone, the time of extraction;
 the comparison now leaves that line out, and the SHA-1 above is of the rest.
 The GDS is not compared. With two lines of the repeat's ``scan_chains.txt``
 swapped, the comparison reported ``1 of 6 results differ`` and exited 1.
+
+Views of run eco-4's database
+-----------------------------
+
+``make eco-views`` on eco-4's final database wrote the views, with the early
+models for min analysis beside each corner's model (``VIEWS PASS: 13 views``;
+every one of the 356 clock-to-output tables of each early model earlier than
+the model's). The read-back (``READBACK PASS: 13 views ... 19 arcs at 3
+corners, 2 slews and 2 loads``, 3 minutes) matched the database within
+0.9 ps on every figure, including the earliest arrivals, the hold values and
+the egress slacks against forwarded ``tx_clk``, which the database gives
+without CRPR for the comparison. With CRPR the database's egress slack is
+14.1 ps (SS), 10.3 ps (TT) and 8.2 ps (FF) larger on each side, a credit that
+no model carries (integration notes, Timing models). Two further DRC draws
+on eco-4's GDS (``signoff run signoff/rcs_sell_only.toml --only drc --seed
+2`` and ``--seed 3``, 63 windows each) judged no marker.

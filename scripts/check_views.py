@@ -31,7 +31,9 @@ GDS_TOLERANCE = 0.005
 # clock edge at the block's pin (rise only, or the later of rise and fall),
 # an "earliest" figure the earliest arrival there (the earlier of rise and
 # fall), and a "setup" or "hold" figure the model's setup or hold value at
-# the input.
+# the input. The two egress figures are the worst setup and hold slack of
+# the egress outputs against forwarded tx_clk with the flow's egress
+# constraints, timed last.
 SLEWS = [20.0, 60.0]
 LOADS = [10.0, 30.0]
 TOLERANCE = 3.0
@@ -53,6 +55,8 @@ ARCS = [
     ("rxb_data[0]", "rxb_clk", "hold"),
     ("hwdata[0]", "hclk", "hold"),
     ("scan_in[0]", "core_clk", "hold"),
+    ("egress", "tx_clk", "egress_setup"),
+    ("egress", "tx_clk", "egress_hold"),
 ]
 
 # A warning about an object that a reader could not match, for example
@@ -79,6 +83,8 @@ def verdict(summary):
 def arc_label(port, clock, kind):
     if kind in ("setup", "hold"):
         return "%s %s to %s" % (port, kind, clock)
+    if kind.startswith("egress_"):
+        return "egress %s slack at %s" % (kind.split("_")[1], clock)
     return "%s to %s%s" % (clock, port, {"rise": ", rise", "earliest": ", earliest"}.get(kind, ""))
 
 
@@ -265,6 +271,8 @@ def judge_session(name, figures):
     arcs = {}
     for port, clock, kind, value in figures.get("arc", []):
         arcs[(port, clock, kind)] = None if value == "none" else float(value)
+    for kind, value in figures.get("crpr", []):
+        arcs[("crpr", kind)] = None if value == "none" else float(value)
     return arcs
 
 
@@ -366,6 +374,7 @@ def main():
 
     # MODEL AGAINST DATABASE
     rows = []
+    crpr_rows = []
     for corner, _ in CORNERS:
         for slew, load in points:
             suffix = "%s_%gps_%gff" % (corner, slew, load)
@@ -388,8 +397,21 @@ def main():
                 if abs(difference) > args.tolerance:
                     fail("%s, %s at %g ps and %g fF: model %.1f ps, database %.1f ps, %+.1f ps apart"
                          % (corner, label, slew, load, figures[0], figures[1], difference))
+            # The egress slack of the database with CRPR, which no model
+            # carries: reported beside the judged figure, not judged.
+            for kind in ("egress_setup", "egress_hold"):
+                judged, credited = database.get(("egress", "tx_clk", kind)), database.get(("crpr", kind))
+                if credited is None:
+                    fail("%s, %g ps, %g fF: no database figure with CRPR for %s" % (corner, slew, load, kind))
+                    continue
+                crpr_rows.append(["egress %s slack" % kind.split("_")[1], corner, "%g" % slew, "%g" % load,
+                                  "%.1f" % model.get(("egress", "tx_clk", kind), float("nan")),
+                                  "%.1f" % credited, "%.1f" % (credited - judged if judged is not None else 0.0)])
     headers = ["arc", "corner", "slew (ps)", "load (fF)", "model (ps)", "database (ps)", "difference (ps)"]
     print(table(headers, rows))
+    crpr_headers = ["figure", "corner", "slew (ps)", "load (fF)", "model (ps)", "database with CRPR (ps)",
+                    "CRPR credit (ps)"]
+    print(table(crpr_headers, crpr_rows))
 
     summary = os.path.join(args.out, "readback.rst")
     title = "Hand-off views read back"
@@ -406,6 +428,10 @@ def main():
                        % (args.views, " and ".join("%g" % slew for slew in args.slews),
                           " and ".join("%g" % load for load in args.loads), args.tolerance))
         document.write(table(headers, rows) + "\n\n")
+        document.write("The egress figures above are the database's without clock reconvergence pessimism "
+                       "removal (CRPR), which a model cannot carry. The database's egress slack with CRPR, not "
+                       "judged, and the credit that the models lose:\n\n")
+        document.write(table(crpr_headers, crpr_rows) + "\n\n")
         document.write("%s with %d problems.\n" % ("Failed" if failures else "Passed", len(failures)))
     print("summary %s" % summary)
     return verdict("%d views read back from %s%s, %d arcs at 3 corners, %d slews and %d loads"
