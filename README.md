@@ -52,7 +52,11 @@ setup +1.806 ps and hold +1.759 ps at SS, equivalence with the patched RTL,
 and `core_clk` at 244.5 to 302.2 ps with 57.8 ps of skew at SS; the four-state
 run, the scan shift, the clock tables and the views' read-back pass on its
 database, and run eco-5 repeated it from the same start database with
-byte-identical results (`runs/eco_sell_only.rst`). Release 1.1 is not released yet: its release run,
+byte-identical results (`runs/eco_sell_only.rst`). The views now carry an
+early model beside each corner's model for min analysis, and the read-back
+also compares hold values, earliest arrivals and the egress window at the
+top; the models lose the egress window's CRPR credit (14.1 ps at SS), which
+the integration notes list. Release 1.1 is not released yet: its release run,
 one clean `make signoff` of the release commit, has not been made, so the
 target table below is still release 1.0's.
 
