@@ -15,7 +15,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_run import BASE, ROOT, sha1  # noqa: E402
+from eco_run import BASE, ROOT, eco_settings, flow_environment, flow_make, sha1  # noqa: E402
 
 RESULTS = ["5_route.odb", "scan_chains.txt", "6_final.odb", "6_final.v", "6_final.def", "6_final.spef"]
 
@@ -58,16 +58,9 @@ def main():
         return compare(args.eco, built, repeated, start_sha1)
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(repeated)
-    environment = {name: value for name, value in os.environ.items()
-                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
-    environment["TMPDIR"] = "/tmp"
-    make = ["make", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
-            f"DESIGN_CONFIG={ROOT}/flow/config.mk", f"NUM_CORES={args.cores}",
-            f"WORK_HOME={work}", f"FLOW_VARIANT={args.eco}"]
-    settings = [f"RUN_SCRIPT={ROOT}/eco/{args.eco}/eco.tcl", "RUN_LOG_NAME_STEM=5_eco",
-                f"ECO_START_ODB={start_odb}", f"ECO_START_SDC={os.path.join(BASE, '6_final.sdc')}",
-                f"ECO_START_CHAINS={os.path.join(BASE, 'scan_chains.txt')}"]
-    subprocess.run(make + ["run"] + settings, cwd=ROOT, env=environment, check=True)
+    environment = flow_environment()
+    make = flow_make(args.cores) + [f"WORK_HOME={work}", f"FLOW_VARIANT={args.eco}"]
+    subprocess.run(make + ["run"] + eco_settings(args.eco), cwd=ROOT, env=environment, check=True)
     if not os.path.exists(os.path.join(repeated, "5_route.odb")):
         sys.exit("eco_repeat: the repeated ECO script stopped before its end")
     subprocess.run(make + ["do-finish"], cwd=ROOT, env=environment, check=True)

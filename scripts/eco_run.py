@@ -29,6 +29,26 @@ def digest(previous, paths):
     return hasher.hexdigest()
 
 
+def flow_environment():
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    environment["TMPDIR"] = "/tmp"
+    return environment
+
+
+def flow_make(cores):
+    return ["make", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
+            f"DESIGN_CONFIG={ROOT}/flow/config.mk", f"NUM_CORES={cores}"]
+
+
+def eco_settings(eco):
+    """The flow's run target with the ECO script on the base's results."""
+    return [f"RUN_SCRIPT={ROOT}/eco/{eco}/eco.tcl", "RUN_LOG_NAME_STEM=5_eco",
+            f"ECO_START_ODB={os.path.join(BASE, '6_final.odb')}",
+            f"ECO_START_SDC={os.path.join(BASE, '6_final.sdc')}",
+            f"ECO_START_CHAINS={os.path.join(BASE, 'scan_chains.txt')}"]
+
+
 def files(*patterns):
     found = []
     for pattern in patterns:
@@ -49,11 +69,8 @@ def main():
     results = os.path.join(flow_work, "results", "asap7", "rcs", args.eco)
     stamps = os.path.join(ROOT, eco, "stamps")
     os.makedirs(stamps, exist_ok=True)
-    environment = {name: value for name, value in os.environ.items()
-                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
-    environment["TMPDIR"] = "/tmp"
-    make = ["make", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
-            f"DESIGN_CONFIG={ROOT}/flow/config.mk", f"NUM_CORES={args.cores}"]
+    environment = flow_environment()
+    make = flow_make(args.cores)
 
     start_odb = os.path.join(BASE, "6_final.odb")
     for path in [start_odb, os.path.join(BASE, "6_final.sdc"), os.path.join(BASE, "scan_chains.txt")]:
@@ -111,10 +128,7 @@ def main():
         os.makedirs(results)
         with open(os.path.join(ROOT, eco, "start.sha1"), "w") as handle:
             handle.write(f"{start_sha1}  {os.path.relpath(start_odb, ROOT)}\n")
-        settings = [f"RUN_SCRIPT={ROOT}/eco/{args.eco}/eco.tcl", "RUN_LOG_NAME_STEM=5_eco",
-                    f"ECO_START_ODB={start_odb}", f"ECO_START_SDC={os.path.join(BASE, '6_final.sdc')}",
-                    f"ECO_START_CHAINS={os.path.join(BASE, 'scan_chains.txt')}"]
-        subprocess.run(variant + ["run"] + settings, cwd=ROOT, env=environment, check=True)
+        subprocess.run(variant + ["run"] + eco_settings(args.eco), cwd=ROOT, env=environment, check=True)
         # The run target hides the script's exit status behind tee, and the
         # script writes 5_route.odb last.
         if not os.path.exists(os.path.join(results, "5_route.odb")):
