@@ -228,9 +228,10 @@ Its rows have the prefix EC.
      - ``make eco`` from a clean build, and a second ECO run from the same
        start database compared with the first.
      - pass: runs eco-2 to eco-4 started from route-10's database (sha1
-       30b93726) and found every object by query; run eco-5 repeated eco-4
-       from the same database with the same routed and final databases,
-       netlist, DEF, SPEF and scan chain list (``make eco-repeat``)
+       30b93726) and found every object by query; runs eco-5 and eco-6
+       repeated eco-4 from the same database with the same routed and final
+       databases, netlist, DEF, SPEF and scan chain list (``make
+       eco-repeat``)
    * - EC-03
      - Release 1.0 left flags bit 121 free and the bench writes the flags at
        random, so about half of the enabled accounts would become sell-only

@@ -335,3 +335,15 @@ without CRPR for the comparison. With CRPR the database's egress slack is
 no model carries (integration notes, Timing models). Two further DRC draws
 on eco-4's GDS (``signoff run signoff/rcs_sell_only.toml --only drc --seed
 2`` and ``--seed 3``, 63 windows each) judged no marker.
+
+Run eco-6: the runner after its clean-up
+----------------------------------------
+
+Commit fbc778f moved the flow's make command, environment and ECO settings
+of ``scripts/eco_run.py`` and ``scripts/eco_repeat.py`` into one definition,
+which changes the ECO step's key. Run eco-6 is ``make eco`` with it on
+route-10's database: the same script lines as eco-4 (109 cells, 283 nets, two
+route rounds), and ``scripts/eco_repeat.py sell_only --compare-only`` found
+its routed and final databases, netlist, DEF, SPEF and chain list equal to
+those of run eco-5 (``the same results``). So three runs from one start
+database gave one result.

@@ -25,3 +25,4 @@ eco-2,sell-only ECO on route-10: routed in two rounds; results overwritten by a 
 eco-3,sell-only ECO on route-10: routed with 1376 router markers; netlist unreadable (net and cell names equal),4,-,-,53.8,-,-,-,-,1376,eco_sell_only.rst
 eco-4,sell-only ECO on route-10: SIGNOFF PASS at rcs_sell_only; 109 cells added; 557 nets rerouted; 1261 incremental-router markers none in the written layout,4,63711,9677.3,53.8,1.8,0.0,1.8,0,0,eco_sell_only.rst
 eco-5,sell-only ECO repeated from route-10's database: the same routed and final databases; netlist; DEF; SPEF and chain list as eco-4,4,63711,9677.3,53.8,-,-,-,0,-,eco_sell_only.rst
+eco-6,sell-only ECO on route-10 with the cleaned-up runner: the same results as eco-5,4,63711,9677.3,53.8,-,-,-,0,-,eco_sell_only.rst
