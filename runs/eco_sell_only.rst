@@ -347,3 +347,9 @@ route rounds), and ``scripts/eco_repeat.py sell_only --compare-only`` found
 its routed and final databases, netlist, DEF, SPEF and chain list equal to
 those of run eco-5 (``the same results``). So three runs from one start
 database gave one result.
+
+``make -k eco-checks`` on eco-6's database, with the committed scripts,
+then ran in 35 minutes and passed throughout: ``XPROP CHECK PASS``, ``SCAN
+PASS: 0 failures``, ``CLOCK TABLES PASS: 84 judged figures`` (the figures
+of eco-4), ``VIEWS PASS: 13 views`` and ``READBACK PASS: 13 views ..., 19
+arcs at 3 corners, 2 slews and 2 loads``.
