@@ -332,14 +332,23 @@ lanes. The fabric must allow such wait states.
 
 After a core reset alone, CTRL is 0 and both lanes stay closed. Orders that
 were accepted but not yet sent were lost, while their notional stays in the
-exposure. Software must rewrite the exposure of every account that had orders
+exposure. Among them is an order whose first egress beat (tag 01) left
+without its second beat, which the MAC discards. Software must rewrite the exposure of every account that had orders
 in flight, from its own record of the orders that left the egress port, with
 TBL_MASK at 0x01 so that the limits are kept. Only then may it enable the
 lanes again. A table command that was in progress gets ERROR and must be
 repeated, since it may or may not have taken effect.
 
-After a lane reset alone, the lane's counters read 0 and the items in its
-buffer are lost. Orders that already have a sequence number are not affected.
+After a lane reset alone, the lane's counters read 0 when the reset ends and
+the items in its buffer are lost. Orders that already have a sequence number
+are not affected. From release 1.1, a read of the counters during the reset
+returns the count before the reset or 0. In release 1.0 a read in the first
+cycles of the reset can return a count that the lane never had, so software
+should not read a lane's counters while it resets the lane. The aggregator goes on sending through a reset, so the
+rest of an order that the reset cut arrives as stray 10 and 11 beats, and
+each counts as a framing error. A lane's framing counter can therefore read 1
+to 3 right after its own reset, and more after a core reset, which cuts the
+orders of both lanes.
 
 After an AHB reset alone, TBL_ACCOUNT and TBL_MASK are 0 and TBL_DATA keeps its
 contents. A table command that was outstanding is abandoned or its answer is
@@ -348,19 +357,15 @@ lost, so software must repeat it. CTRL and the core's state are kept.
 Aggregator heartbeats
 ---------------------
 
-Both aggregators stamp their items from one shared time base, and each sends
-its items in non-decreasing timestamp order. An enabled lane with no order to
-send must send a heartbeat (tag 00, the current timestamp) at least every
-4 rx clocks, so no more than 3 rx clocks pass without a beat that starts an
-item. The merge waits for an active lane whose buffer is empty, so a lane that
-falls silent holds up the other lane's orders and the latency figure no longer
-applies.
-
-We advise an interval of 3 or 4 rx clocks. The core takes at most one item from
-a lane every 2 core cycles (1.7 rx clocks), and stores heartbeats only while
-fewer than 8 slots are in use. Heartbeats sent at every rx clock therefore
-queue up to that limit, and the bound they carry reaches the merge late, which
-delays the other lane's orders.
+Both aggregators stamp their items from one shared time base that ticks at
+least once every 0.32 ns, each item with the time base's value when its first
+beat is sent, and each sends its items in non-decreasing timestamp order. An
+enabled lane with no order to send must send a heartbeat (tag 00, the current
+timestamp) every 3 or 4 rx clocks. The merge waits for an active lane whose
+buffer is empty, so a lane that falls silent holds up the other lane's orders
+and the latency figure no longer applies. Heartbeats at every rx clock come
+faster than the core takes items from a lane (one every 2 core cycles), and
+the bound they carry reaches the merge late.
 
 Power
 -----

@@ -178,11 +178,15 @@ reaches the core.
 
 Timestamps and heartbeats. Timestamps are 32-bit counts of one time base that
 both aggregators share, compared in serial arithmetic (a is older than b when
-``(a - b) mod 2**32`` is at least ``2**31``). Each lane's items are sent in
-non-decreasing timestamp order. An enabled lane with no order to send must send
-a heartbeat at least every 4 rx clocks, that is, no more than 3 rx clocks may
-pass without a beat that starts an item. This interval comes from the latency
-budget in the specification.
+``(a - b) mod 2**32`` is at least ``2**31``). Two timestamps exactly ``2**31``
+apart count as a tie, so lane A goes first. Each item carries the time base's
+value at the moment its first beat is sent, and the time base ticks at least
+once every 0.32 ns (a quarter of an rx clock). Each lane's items are sent in non-decreasing
+timestamp order. An enabled lane with no order to send must send a heartbeat
+every 3 or 4 rx clocks, that is, a heartbeat follows the heartbeat before it
+after 3 or 4 rx clocks, and no more than 3 rx clocks pass without a beat that
+starts an item. The latency budget in the specification rests on this
+interval and this tick.
 
 Buffering. Each lane has an elastic buffer of 64 slots. An order takes a slot
 at its last beat. An order whose first beat finds all 64 slots in use is
@@ -288,7 +292,9 @@ An accepted order leaves as two beats on consecutive ``tx_clk`` cycles: beat
 one with ``tx_tag`` 01 and order bits 63:0, then beat two with ``tx_tag`` 11
 and bits 127:64, with bit 83 at 0. ``tx_valid`` is 1 on both beats and 0
 otherwise, and ``tx_tag`` is 00 when ``tx_valid`` is 0. The port has no
-back-pressure.
+back-pressure. A core reset can end an order after its first beat. The MAC
+discards a 01 beat that no 11 beat follows, and that order counts as not
+sent.
 
 Every egress output changes within 40 ps of the rising edge of ``tx_clk`` at
 the block's pins, at SS and FF with 10 fF on each pin, so the MAC samples with
@@ -327,8 +333,9 @@ the record is transferred at a rising edge where both are 1.
 Orders leave each port in sequence order. The block hands orders to the two
 ports in sequence order too, so while ``rej_ready`` stays at 1 an accepted
 order's two beats and a rejected order's record appear in the order of their
-sequence numbers across both ports. A record held by ``rej_ready`` at 0 can
-appear after accepted orders with higher numbers. The reject report holds up to 8 records. When it is full the block
+sequence numbers across both ports. A record can appear in the cycle of a
+lower-numbered order's second beat, never earlier. A record held by
+``rej_ready`` at 0 can appear after accepted orders with higher numbers. The reject report holds up to 8 records. When it is full the block
 stops draining, and the hold-up goes back through 128 orders of reorder
 buffer, the check lanes and the merge to the ingress buffers, where orders
 are dropped and counted once a buffer is full.
@@ -343,8 +350,8 @@ before them, the block takes and sends every order. The testbench's workload
 run measures the orders sent per 1,000 core cycles.
 
 A conflict-free order leaves the egress pins (its second beat) within 24 core
-cycles of its last ingress beat when the block is otherwise idle and the other
-lane is either inactive or sends heartbeats at the interval above.
+cycles of its last ingress beat when the block is otherwise idle and each
+enabled lane sends heartbeats at the interval above.
 
 AHB-Lite registers
 ------------------
@@ -353,7 +360,9 @@ The slave takes 32-bit transfers at word addresses. A transfer with ``hsize``
 other than 2, an address with bits 1:0 not 00, or an address not in the table
 gets an ERROR response (one wait state with ``hresp`` at 1, then ``hresp`` and
 ``hreadyout`` at 1). A write to a read-only register is ignored and answered
-OKAY. Registers in the core domain are reached through a handshake into the
+OKAY, except that a core register answers ERROR while the core is in reset.
+Bits outside a register's fields are ignored on write and read as 0.
+Registers in the core domain are reached through a handshake into the
 core, so their transfers take wait states.
 
 .. list-table::
@@ -427,7 +436,8 @@ core, so their transfers take wait states.
      - core
      - writing 1 reads the record into TBL_DATA, writing 2 writes the
        masked fields of TBL_DATA into the record; other values are ignored.
-       The transfer completes when the command has taken effect.
+       The transfer completes when the command has taken effect. Reads 0 and
+       starts nothing.
    * - 0x050 to 0x05C
      - TBL_DATA0 to TBL_DATA3
      - RW
@@ -477,13 +487,21 @@ clock must run while its reset is asserted.
      - 64 cycles of that lane's clock
      - Discards the order being received, clears the lane's counters, and
        makes the core discard the lane's buffer. The merge does not wait for
-       a lane in reset. Orders already numbered are not affected.
+       a lane in reset. Orders already numbered are not affected. A read of
+       the lane's counters during the reset returns the count before the
+       reset or 0, and 0 once the reset has ended.
    * - ``hresetn``
      - 8 hclk cycles
      - Resets the AHB slave and its hclk registers. A table command that is
        still waiting for its account is abandoned, and the answer of one
        that has taken effect is discarded, so a command cut by this reset
-       takes effect once or not at all. CTRL and the core's state are kept.
+       takes effect once or not at all. A CTRL write cut by this reset takes
+       effect or not, and a read command cut by it leaves TBL_DATA unchanged.
+       CTRL and the core's state are kept.
+
+A lane or core reset discards the order that each lane affected is receiving,
+and the beats of that order that come after the reset count as framing
+errors.
 
 While a domain is in reset, including the two clocks after its pin rises, no
 port behind it takes a transfer. Ingress beats of a lane are ignored while the

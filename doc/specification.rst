@@ -150,8 +150,8 @@ Order path
 Heartbeat storage
 ~~~~~~~~~~~~~~~~~
 
-An enabled lane with nothing to send carries heartbeats, at least one every
-4 rx clocks. A heartbeat is stored only while fewer than 8 of the lane's 64
+An enabled lane with nothing to send carries heartbeats, one every 3 or 4
+rx clocks. A heartbeat is stored only while fewer than 8 of the lane's 64
 slots are in use. Otherwise it is discarded without a count, which loses
 nothing because a later item carries a newer bound.
 
@@ -331,14 +331,20 @@ domain on.
 
 A reset of one domain alone flushes what that domain owns and makes its
 partners drop their half of every shared buffer or handshake. The interface
-specification (Resets) gives what each reset does at the ports. Inside, two
+specification (Resets) gives what each reset does at the ports. Inside, three
 rules keep the crossings safe.
 
 - A Gray pointer moves at most one step per clock, in resets and flushes as
   well. A buffer's pointers are cleared only while both of its domains are in
-  reset. After a one-sided reset the pointers keep their values, and the core
+  reset (Joint resets). After a one-sided reset the pointers keep their values, and the core
   side flushes the buffer by stepping its read pointer one slot a cycle up to
   the synchronized write pointer.
+- A lane's framing and dropped counts are cleared by the lane's reset, which
+  is a jump of many Gray steps while the core runs. The core must not read
+  the counts in transit, so it loads 0 for them once it sees the lane's run
+  flag low, and the rx side clears them only four rx clocks after that flag
+  falls (Lane counter ECO). Release 1.0 and the sell-only ECO clear them in
+  the flag's own clock.
 - Every handshake re-arms after a reset of either side. The receiver ignores a
   request until it has seen it low, and the sender raises no request until it
   sees the acknowledge low.
@@ -792,14 +798,10 @@ egress and reject ports.
      - 1 slot per 2 cycles
      - 500
      - 2.4 (208 offered)
-   * - check lanes, ``N_LANES`` = 4, restarting after 6 cycles
+   * - check lanes, ``N_LANES`` = 4
      - N orders per 6 cycles
      - 667
      - 1.6
-   * - check lanes, ``N_LANES`` = 4, with the hand-over of the unit interfaces
-     - N orders per 8 cycles
-     - 500
-     - 1.2
    * - commit
      - 1 per cycle
      - 1,000
@@ -813,11 +815,10 @@ egress and reject ports.
      - 833 accesses
      - 0.83 busy
 
-A lane holds an order for 6 cycles. In the unit interfaces, though, a lane
-raises ``idle`` in the cycle after its result, and dispatch registers
-``lane_start``, so a lane starts a new order every 8 cycles. Four lanes then carry 500 orders
-per 1,000 cycles with no bank wait, which leaves 20% for bank waits. Replays
-take no lane time, since they happen at commit. Egress runs at 1.2 times the
+A lane holds an order for 6 cycles and turns over to the next one in 6
+cycles, so four lanes carry 667 orders per 1,000 cycles with no bank wait,
+which leaves 37% for bank waits. Replays take no lane time, since they happen
+at commit. Egress runs at 1.2 times the
 offered rate when every order is accepted. The single-bank run measures what
 bank waits take. If four lanes do not hold the rate there, ``N_LANES`` = 5
 gives 625.
@@ -873,25 +874,33 @@ from the register-file outputs. Without that bypass the stage would take
 would not close.
 
 When the other lane is active, the order also waits for that lane's bound to
-reach its timestamp. We assume that an order's timestamp is no later than the
-moment its first beat is sent, that a heartbeat carries the moment it is sent,
-and that a tick of the shared time base is short against an rx cycle.
+reach its timestamp. The interface specification has each item carry the time
+base's value at the moment its first beat is sent, and the time base tick at
+least once per rx clock.
 
-- The other lane sends a heartbeat at least every 4 rx cycles, so the first one
-  that reaches the order's timestamp is sent within 4 rx cycles of it. The
-  order's last beat comes at least 3 rx cycles after its timestamp, so the
+- The other lane sends a heartbeat every 3 or 4 rx cycles, so the first one
+  that reaches the order's timestamp is sent within 4 rx cycles of the order's
+  first beat. The order's last beat comes 3 rx cycles after its first, so the
   heartbeat trails it by at most 1 rx cycle (1.2 core cycles).
+- Lane A wins ties, so a lane B order needs a lane A item with a later
+  timestamp, which can only be sent after the next tick. That adds up to one
+  tick to the trail of a lane B order.
 - A heartbeat writes two words into its slot after its single beat, where an
   order writes only its second word after its last beat. Its write pointer
   steps 1 rx cycle (1.2 core cycles) later.
 - From there its path to the merge is the same as the order's.
 
-The wait therefore adds up to 2.4 cycles, and the order leaves after up to
-21.3 + 2.4 = 23.7 cycles, 0.3 cycles inside the target. With the other lane
+The wait therefore adds up to 2.4 cycles and one tick, and the order leaves
+after up to 21.3 + 2.4 = 23.7 cycles and one tick. The 0.3 cycles left inside
+the target are the longest tick that the budget allows, 0.32 ns, which the
+interface specification requires. The latency run uses a tick of 0.16 ns. With the other lane
 inactive it leaves after 21.3 cycles. The margin is thin, and it rests on the
 crossing bound. In RTL simulation a crossing takes at most 2 cycles, so the
 latency run can show up to 22.8. Each further register on this path, or a
-heartbeat interval longer than 4 rx cycles, breaks the target. A window that
+heartbeat interval outside 3 to 4 rx cycles, breaks the target. Heartbeats at
+every rx clock arrive faster than the core takes items from a lane (one every
+2 core cycles), queue up to the limit of 8 slots, and bring the bound to the
+merge late (24.5 to 26.0 cycles in RTL simulation). A window that
 commits straight from the lane's result registers would give back one cycle.
 
 Timing at SS
@@ -1309,3 +1318,102 @@ Setup at SS stays at the base's +1.806 ps (the egress window), the worst
 core_clk path reads +9.6 ps against the base's +5.3 ps, and no flavor
 change was needed.
 
+Lane counter ECO
+----------------
+
+A lane's reset cleared its framing and dropped counts in the rx clock in which
+the lane's run flag fell, while the core went on reading them. The clear is a
+jump of many Gray steps, and each bit reaches the core's synchronizer within
+the crossing bound of 1.0 ns, so a core edge inside that spread can take a mix
+of old and new bits. From a count of 341 (Gray 0x01FF) a core edge that sees
+only bit 8 still set reads 511, a count that the lane never had. A zero-delay
+simulation moves all bits at one instant and cannot show this. Release 1.1
+mends it with a second functional ECO, applied to the sell-only ECO's routed
+database (``eco/lane_counters/start`` names it).
+
+Logic
+~~~~~
+
+- The rx side clears ``framing_gray`` and ``dropped_gray`` only when
+  ``reset_settle[3]`` is set, that is from the fifth rx edge of the lane's
+  reset on. In the first four edges of the reset the counts hold, since their
+  enables already need the lane out of reset. The minimum lane reset of 64 rx
+  cycles always reaches the clear.
+- The core's copies ``framing`` and ``dropped`` load 0 while the synchronized
+  run flag ``lane_seen_run`` is low, and the converted Gray counts otherwise.
+
+The run flag falls at the first rx edge of the reset and reaches the first
+stage of the core's synchronizer within 1.0 ns. A count bit changes no
+earlier than 5.1 ns after that edge (four rx clocks), so every core edge that
+takes a changed bit into the first stage took the low run flag there at
+least three core cycles earlier, and the copies load 0 by then. After the
+reset the counts have been 0 since its fifth clock, and the run flag rises one
+rx clock after the reset ends, so the first value that the core loads is 0.
+A read during a lane's reset therefore returns the count before the reset
+until the core sees the lane in reset, and 0 after that.
+
+The other Gray words were checked for the same fault. The slot pointers move
+one step per clock of their domain, and a flush steps the read pointer once
+per core cycle, so the rx side sees at most two steps between its samples,
+each a value that the pointer held. Only a joint reset clears them in one
+jump, and then the other side either ignores the pointer (the rx side is in
+reset, the core sees the lane in reset) or loads it in every cycle until the
+overlap of the two resets has let it settle (Joint resets). RTL assertions,
+checked in every bench run, hold all four words to this.
+
+- A multi-bit change of a synchronized count, seen by the core, comes only
+  when the core has seen the lane in reset for a whole cycle already.
+- A multi-bit change of the synchronized write pointer comes only while the
+  core loads it into its read pointer (core in reset, lane seen in reset) and
+  has done so for a cycle already, and the pointer has been stable for three
+  cycles when that loading ends.
+- At the rx side the synchronized read pointer moves by one or two steps, or
+  by more only when the rx side has ignored it for a whole cycle already.
+
+The patch ``eco/lane_counters/rtl.patch`` holds the RTL change and the
+assertions, and ``eco/lane_counters/tests.patch`` the bench change.
+
+Build
+~~~~~
+
+``make eco`` builds the sell-only ECO first and then this one, with the same
+runner. The patched copy of the sources in ``build/eco/lane_counters/src``
+carries both ECOs' patches, and its synthesized netlist is the reference of
+the equivalence check. The script ``eco/lane_counters/eco.tcl`` takes the
+procedures that both ECO scripts need from ``eco/procs.tcl``.
+
+- Rx side. Synthesis merged each count's clear into the last gates ahead of
+  its register, where the clear is an input from the lane's reset
+  synchronizer. The script collects the cells that serve only the 32 count
+  registers of a lane, and moves every such input from the reset to the
+  reset gated by ``reset_settle[3]``, in the same polarity. One NOR2 and one
+  OR2 per lane make the gated reset from an inverted copy of the reset and
+  the inverted output of ``reset_settle[3]``. The enables keep the ungated
+  reset.
+- Core side. An AND2 ahead of each of the 64 D pins takes the run flag, which
+  one INVx3 per group of 16 registers makes from the synchronizer's inverted
+  output.
+- No register is added, so the scan chains stay as they are. Placement,
+  routing, antennas, fill and the finish stage follow the sell-only ECO.
+
+The ECO has its own sign-off configuration, ``signoff/rcs_lane_counters.toml``,
+with the same limits. Its ``[frozen]`` table names the sell-only ECO's
+database and keeps the ports, pins, pin order, outline and placement.
+
+Cost estimate
+~~~~~~~~~~~~~
+
+The estimate was made before the first run, from the netlist of the base's
+placement, in which each lane's counts take the reset at 16 to 20 gates.
+
+- Cells added: 72, that is 2 gates for the gated reset, 2 inverters and 32
+  AND2 in each lane. The goal allows 100, for antenna diodes.
+- Cells moved: none, since the existing cells are locked while the new ones
+  are legalized.
+- Nets routed again: about 150 nets change their pins (the 64 D nets, their
+  64 new nets, the reset and run-flag nets). The detailed router may also move
+  wires of neighbours, as in the sell-only ECO, so the goal allows 400.
+- Timing: the count registers gain one AND2 behind the Gray conversion, a
+  path of about half a core cycle, and feed only the AHB answer. The reset
+  paths in the rx domain have a whole rx cycle. No new cell lies on the
+  egress paths.
