@@ -96,24 +96,29 @@ clocks: gds
 
 checks: xprop scan clocks formal
 
-# SELL-ONLY ECO
-# The frozen RTL and flow build the base. The ECO's patches apply to a copy
-# of the sources, and eco/sell_only/eco.tcl changes the routed base database.
-ECO_DIR := build/eco/sell_only
-ECO_RESULTS := $(ECO_DIR)/flow/results/asap7/rcs/sell_only
+# ECOS
+# The frozen RTL and flow build the base. Each ECO's patches apply to a copy
+# of the sources, and its eco.tcl changes a routed database: eco/sell_only
+# the base's, eco/lane_counters the sell-only ECO's (named in its file
+# start). Release 1.1 is the lane-counter ECO's database.
+ECO := lane_counters
+ECO_DIR := build/eco/$(ECO)
+ECO_RESULTS := $(ECO_DIR)/flow/results/asap7/rcs/$(ECO)
 
 eco-source:
-	$(PYTHON) scripts/eco_source.py sell_only --out $(ECO_DIR)/src
+	$(PYTHON) scripts/eco_source.py $(ECO) --out $(ECO_DIR)/src
 
 # The ECO's bench on the patched RTL, as CI runs it
 eco-bench: eco-source
-	signoff run signoff/rcs_sell_only.toml --only lock,design,bench --out build/signoff/eco_bench
+	signoff run signoff/rcs_$(ECO).toml --only lock,design,bench --out build/signoff/eco_bench
 
+# Builds the sell-only ECO first
 eco: gds
-	$(PYTHON) scripts/eco_run.py sell_only --cores $(CORES)
+	$(PYTHON) scripts/eco_run.py $(ECO) --cores $(CORES)
 
 eco-signoff: eco
-	signoff run signoff/rcs_sell_only.toml --out build/signoff/rcs_sell_only
+	signoff run signoff/rcs_sell_only.toml --out build/signoff/rcs_sell_only; sell_only=$$?; \
+	signoff run signoff/rcs_$(ECO).toml --out build/signoff/rcs_$(ECO) && test $$sell_only -eq 0
 
 eco-xprop: eco
 	$(PYTHON) scripts/check_xprop.py --rtl $(ECO_DIR)/src/rtl --work $(ECO_DIR)/xprop
@@ -139,19 +144,19 @@ release-table:
 # The ECO a second time from the same start database, compared byte for byte
 # with the built one (about an hour; not part of signoff)
 eco-repeat: eco
-	$(PYTHON) scripts/eco_repeat.py sell_only --cores $(CORES)
+	$(PYTHON) scripts/eco_repeat.py $(ECO) --cores $(CORES)
 
 # CI
 ci: check-cases function coverage early check-floorplan eco-bench
 
 # SIGN-OFF
 # The own checks run even when sign-off is open, and a miss in either fails.
-# Release 1.1 is the base with the ECO applied, so the own checks and the
-# views are made on the ECO's database. Both sign-off runs and the checks run
+# Release 1.1 is the base with both ECOs applied, so the own checks and the
+# views are made on the last ECO's database. Every sign-off run and check runs
 # even when an earlier one fails, and any miss fails the target.
 signoff: gds
 	signoff run signoff/rcs.toml --out build/signoff/rcs; base=$$?; \
-	$(MAKE) eco && { signoff run signoff/rcs_sell_only.toml --out build/signoff/rcs_sell_only; eco=$$?; } || eco=1; \
+	$(MAKE) eco-signoff; eco=$$?; \
 	$(MAKE) -k eco-checks formal; checks=$$?; \
 	test $$base -eq 0 && test $$eco -eq 0 && test $$checks -eq 0
 

@@ -15,7 +15,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_run import BASE, ROOT, eco_settings, flow_environment, flow_make, sha1  # noqa: E402
+from eco_run import ROOT, eco_settings, flow_environment, flow_make, sha1, start_results  # noqa: E402
 
 RESULTS = ["5_route.odb", "scan_chains.txt", "6_final.odb", "6_final.v", "6_final.def", "6_final.spef"]
 
@@ -43,14 +43,14 @@ def main():
 
     eco = os.path.join(ROOT, "build", "eco", args.eco)
     built = os.path.join(eco, "flow", "results", "asap7", "rcs", args.eco)
-    start_odb = os.path.join(BASE, "6_final.odb")
+    start_odb = os.path.join(start_results(args.eco), "6_final.odb")
     record = os.path.join(eco, "start.sha1")
     for path in [os.path.join(built, name) for name in RESULTS] + [record, start_odb]:
         if not os.path.isfile(path):
             sys.exit(f"eco_repeat: {os.path.relpath(path, ROOT)} is missing: build the ECO first")
     start_sha1 = sha1(start_odb)
     if open(record).read().split()[0] != start_sha1:
-        sys.exit("eco_repeat: the base database changed since the ECO was built")
+        sys.exit("eco_repeat: the start database changed since the ECO was built")
 
     work = os.path.join(eco, "repeat")
     repeated = os.path.join(work, "results", "asap7", "rcs", args.eco)

@@ -41,12 +41,31 @@ def flow_make(cores):
             f"DESIGN_CONFIG={ROOT}/flow/config.mk", f"NUM_CORES={cores}"]
 
 
+def start_eco(eco):
+    """The ECO whose result this one starts from, or None for the base."""
+    path = os.path.join(ROOT, "eco", eco, "start")
+    if not os.path.isfile(path):
+        return None
+    with open(path) as handle:
+        return handle.read().strip()
+
+
+def results_of(eco):
+    return os.path.join(ROOT, "build", "eco", eco, "flow", "results", "asap7", "rcs", eco)
+
+
+def start_results(eco):
+    start = start_eco(eco)
+    return BASE if start is None else results_of(start)
+
+
 def eco_settings(eco):
-    """The flow's run target with the ECO script on the base's results."""
+    """The flow's run target with the ECO script on its start's results."""
+    start = start_results(eco)
     return [f"RUN_SCRIPT={ROOT}/eco/{eco}/eco.tcl", "RUN_LOG_NAME_STEM=5_eco",
-            f"ECO_START_ODB={os.path.join(BASE, '6_final.odb')}",
-            f"ECO_START_SDC={os.path.join(BASE, '6_final.sdc')}",
-            f"ECO_START_CHAINS={os.path.join(BASE, 'scan_chains.txt')}"]
+            f"ECO_START_ODB={os.path.join(start, '6_final.odb')}",
+            f"ECO_START_SDC={os.path.join(start, '6_final.sdc')}",
+            f"ECO_START_CHAINS={os.path.join(start, 'scan_chains.txt')}"]
 
 
 def files(*patterns):
@@ -56,29 +75,25 @@ def files(*patterns):
     return found
 
 
-def main():
-    parser = argparse.ArgumentParser(description="build an ECO on the routed base database")
-    parser.add_argument("eco", help="folder under eco/")
-    parser.add_argument("--cores", default="8")
-    args = parser.parse_args()
+def build(name, cores, start_as_built=False):
+    # An ECO on another ECO's result builds that one first.
+    if start_eco(name) is not None and not start_as_built:
+        build(start_eco(name), cores)
 
-    eco = os.path.join("build", "eco", args.eco)
+    eco = os.path.join("build", "eco", name)
     source = os.path.join(eco, "src")
     synth_work = os.path.join(ROOT, eco, "synth")
     flow_work = os.path.join(ROOT, eco, "flow")
-    results = os.path.join(flow_work, "results", "asap7", "rcs", args.eco)
+    results = results_of(name)
+    start = start_results(name)
     stamps = os.path.join(ROOT, eco, "stamps")
     os.makedirs(stamps, exist_ok=True)
     environment = flow_environment()
-    make = flow_make(args.cores)
+    make = flow_make(cores)
 
-    start_odb = os.path.join(BASE, "6_final.odb")
-    for path in [start_odb, os.path.join(BASE, "6_final.sdc"), os.path.join(BASE, "scan_chains.txt")]:
-        if not os.path.isfile(path):
-            sys.exit(f"eco_run: the base result {os.path.relpath(path, ROOT)} is missing")
 
     # The patched copy is cheap and always made again.
-    subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "eco_source.py"), args.eco, "--out", source],
+    subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "eco_source.py"), name, "--out", source],
                    cwd=ROOT, check=True)
 
     # Each step reruns when the content of its inputs changed.
@@ -113,22 +128,26 @@ def main():
     step("synth", synth_inputs, os.path.join(synth_work, "results", "asap7", "rcs", "base", "1_2_yosys.v"),
          synthesize)
 
-    # ECO ON THE ROUTED BASE
+    # ECO ON THE ROUTED START DATABASE
     # The start database's checksum is part of the key and is kept for the
     # run record.
+    start_odb = os.path.join(start, "6_final.odb")
+    for path in [start_odb, os.path.join(start, "6_final.sdc"), os.path.join(start, "scan_chains.txt")]:
+        if not os.path.isfile(path):
+            sys.exit(f"eco_run: the start result {os.path.relpath(path, ROOT)} is missing")
     start_sha1 = sha1(start_odb)
     # The patches reach the layout only through the script, so a change of the
     # bench alone does not rebuild it.
-    eco_inputs = files(f"eco/{args.eco}/*.tcl", "flow/config.mk", "flow/final*", "scripts/eco_run.py")
-    eco_inputs += [start_odb, os.path.join(BASE, "6_final.sdc"), os.path.join(BASE, "scan_chains.txt")]
-    variant = make + [f"WORK_HOME={flow_work}", f"FLOW_VARIANT={args.eco}"]
+    eco_inputs = files(f"eco/{name}/*.tcl", "flow/config.mk", "flow/final*", "scripts/eco_run.py")
+    eco_inputs += [start_odb, os.path.join(start, "6_final.sdc"), os.path.join(start, "scan_chains.txt")]
+    variant = make + [f"WORK_HOME={flow_work}", f"FLOW_VARIANT={name}"]
 
     def apply_eco():
         shutil.rmtree(flow_work, ignore_errors=True)
         os.makedirs(results)
         with open(os.path.join(ROOT, eco, "start.sha1"), "w") as handle:
             handle.write(f"{start_sha1}  {os.path.relpath(start_odb, ROOT)}\n")
-        subprocess.run(variant + ["run"] + eco_settings(args.eco), cwd=ROOT, env=environment, check=True)
+        subprocess.run(variant + ["run"] + eco_settings(name), cwd=ROOT, env=environment, check=True)
         # The run target hides the script's exit status behind tee, and the
         # script writes 5_route.odb last.
         if not os.path.exists(os.path.join(results, "5_route.odb")):
@@ -140,7 +159,17 @@ def main():
         subprocess.run(variant + ["do-gds"], cwd=ROOT, env=environment, check=True)
 
     step("eco", eco_inputs, os.path.join(results, "6_final.gds"), apply_eco)
-    print(f"eco_run: {args.eco} on start database {start_sha1}")
+    print(f"eco_run: {name} on start database {start_sha1}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="build an ECO on the routed base database or on another ECO's")
+    parser.add_argument("eco", help="folder under eco/")
+    parser.add_argument("--cores", default="8")
+    parser.add_argument("--start-as-built", action="store_true",
+                        help="take the start ECO's results as they are, without checking that they are up to date")
+    args = parser.parse_args()
+    build(args.eco, args.cores, args.start_as_built)
     return 0
 
 

@@ -17,9 +17,20 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the copy, relative to the root")
     args = parser.parse_args()
 
-    patches = sorted(glob.glob(os.path.join(ROOT, "eco", args.eco, "*.patch")))
-    if not patches:
-        sys.exit(f"eco/{args.eco} holds no patch")
+    # An ECO whose folder names a start ECO applies that one's patches first.
+    chain = [args.eco]
+    while os.path.isfile(os.path.join(ROOT, "eco", chain[0], "start")):
+        with open(os.path.join(ROOT, "eco", chain[0], "start")) as handle:
+            start = handle.read().strip()
+        if start in chain or not os.path.isdir(os.path.join(ROOT, "eco", start)):
+            sys.exit(f"eco/{chain[0]}/start names {start!r}, which is no other ECO")
+        chain.insert(0, start)
+    patches = []
+    for eco in chain:
+        own = sorted(glob.glob(os.path.join(ROOT, "eco", eco, "*.patch")))
+        if not own:
+            sys.exit(f"eco/{eco} holds no patch")
+        patches += own
 
     # FRESH COPY
     out = os.path.join(ROOT, args.out)

@@ -59,12 +59,7 @@ reason = "run flags, low while their domain is in reset, each into a two-flop sy
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress_a.wptr", "u_ingress_b.wptr", "u_ingress_*.r*"]
-reason = "Gray slot pointers of the ingress buffers, one step per clock; the read side is a pattern because synthesis may take the top Gray bit from the binary slot count"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ingress_a.framing_gray", "u_ingress_a.dropped_gray", "u_ingress_b.framing_gray", "u_ingress_b.dropped_gray"]
-reason = "Gray-coded lane counters, one step per rx clock, read by the core"
+reason = "Gray slot pointers of the ingress buffers, one step per clock of their domain; only a joint reset of the lane and the core clears them in one jump, and then the other side either ignores the pointer or loads it again in every cycle until it has settled (specification, Joint resets); the read side is a pattern because synthesis may take the top Gray bit from the binary slot count"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,9 +1,9 @@
 # SELL-ONLY ACCOUNTS, FUNCTIONAL ECO ON THE ROUTED BASE
 # Run by scripts/eco_run.py through the flow's `run` target, so that the
-# platform and flow variables are those of the base. Every object is found by
-# its RTL register name or by its connection to such a register.
+# platform and flow variables are those of the base.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname $::env(RUN_SCRIPT)] .. procs.tcl]
 read_db $::env(ECO_START_ODB)
 read_sdc $::env(ECO_START_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -13,103 +13,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set added {}
 set changed_nets {}
-
-# QUERIES
-proc rtl_name { path } {
-  return [string map {[ \\[ ] \\]} $path]
-}
-
-# The register keeps its RTL path; synthesis appends the kind of flop.
-proc register { path } {
-  set matches {}
-  set prefix "[rtl_name $path]\$_"
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [string first $prefix [$inst getName]] == 0 } {
-      lappend matches $inst
-    }
-  }
-  if { [llength $matches] != 1 } {
-    error "register $path matches [llength $matches] instances"
-  }
-  return [lindex $matches 0]
-}
-
-proc pin_net { inst pin } {
-  set net [[$inst findITerm $pin] getNet]
-  if { $net eq "NULL" } {
-    error "[$inst getName]/$pin is not connected"
-  }
-  return $net
-}
-
-proc driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc is_buffer { inst } {
-  return [regexp {^(BUF|HB[0-9])[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName]]
-}
-
-proc is_inverter { inst } {
-  return [regexp {^INV[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName]]
-}
-
-# Registers, clock gates and macros end a cone.
-proc is_boundary { inst } {
-  set master [$inst getMaster]
-  return [expr {[$master getType] ne "CORE" || [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC|TIE)} [$master getName]]}]
-}
-
-# EDITS
-proc new_net { name } {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  if { $net eq "NULL" } {
-    error "net $name exists already"
-  }
-  lappend ::changed_nets $net
-  return $net
-}
-
-# A new cell starts on top of the cell it serves, and legalization moves it
-# into the nearest free sites.
-proc new_cell { master name near } {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  if { $inst eq "NULL" } {
-    error "cell $name of $master cannot be created"
-  }
-  lassign [$near getLocation] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend ::added $inst
-  return $inst
-}
-
-proc connect { inst pin net } {
-  set iterm [$inst findITerm $pin]
-  if { [$iterm getNet] ne "NULL" } {
-    lappend ::changed_nets [$iterm getNet]
-    $iterm disconnect
-  }
-  $iterm connect $net
-  lappend ::changed_nets $net
-}
-
-# A cell of the change with its inputs and a new output net.
-proc gate { master name near inputs } {
-  set inst [new_cell $master $name $near]
-  foreach {pin net} $inputs {
-    connect $inst $pin $net
-  }
-  # Verilog readers reject a net named like an instance.
-  set output [new_net "${name}_y"]
-  connect $inst Y $output
-  return $output
-}
 
 # A new register beside an existing one of the same clock and gate, inserted
 # ahead of it in its scan chain.
@@ -225,29 +128,6 @@ proc fanout_cells { nets } {
   return $seen
 }
 
-proc fanin_cells { nets } {
-  set seen [dict create]
-  set queue $nets
-  while { [llength $queue] > 0 } {
-    set queue [lassign $queue net]
-    set source [driver $net]
-    if { $source eq "" } {
-      continue
-    }
-    set inst [$source getInst]
-    if { [is_boundary $inst] || [dict exists $seen $inst] } {
-      continue
-    }
-    dict set seen $inst 1
-    foreach input [$inst getITerms] {
-      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
-        lappend queue [$input getNet]
-      }
-    }
-  }
-  return $seen
-}
-
 set forward [fanout_cells [dict keys $sources]]
 set target_nets {}
 foreach {old new} $targets {
@@ -305,28 +185,6 @@ puts "ECO: [llength $cone] cells of the bit-0 reason logic copied for bit 2"
 # inverters) belongs to that test: there its input from bit 1 is replaced by
 # bit 1 or bit 2, in the same polarity. Reason bit 2 of the commit is set for
 # a stored reason of 5 too.
-proc polarity_nets { net } {
-  set found [dict create $net 0]
-  set queue [list $net 0]
-  while { [llength $queue] > 0 } {
-    set queue [lassign $queue net inversions]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { ![$iterm isInputSignal] || !([is_buffer $inst] || [is_inverter $inst]) } {
-        continue
-      }
-      set output [pin_net $inst Y]
-      if { [dict exists $found $output] } {
-        continue
-      }
-      set parity [expr {($inversions + [is_inverter $inst]) % 2}]
-      dict set found $output $parity
-      lappend queue $output $parity
-    }
-  }
-  return $found
-}
-
 set bit_0_nets [polarity_nets [pin_net $current_0 QN]]
 set bit_1_nets [polarity_nets [pin_net $current_1 QN]]
 set zero_tests {}
@@ -395,20 +253,6 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTES OF THE CHANGED NETS
-proc reroute { nets } {
-  set done [dict create]
-  foreach net $nets {
-    if { [dict exists $done $net] } {
-      continue
-    }
-    dict set done $net 1
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  return [dict size $done]
-}
 set rerouted [reroute $changed_nets]
 global_route -end_incremental
 puts "ECO: $rerouted nets routed again"
@@ -459,65 +303,6 @@ global_route -end_incremental
 set_propagated_clock [all_clocks]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1]
-
-# The router computes access points only for the pins of nets that it must
-# route. When it rips up an untouched net beside the changed ones, it stops
-# with DRT-1231 at a pin of that net. That net then loses its wires as well
-# and the route runs again; if the same pin stops it again, so do the nets of
-# its cell, and then those of every cell within 2 um and 5 um of it.
-proc route_changed { route_args } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set tries [dict create]
-  for { set round 0 } { $round < 8 } { incr round } {
-    utl::teeStringBegin
-    set failed [catch { detailed_route {*}$route_args } message]
-    set output [utl::teeStringEnd]
-    if { !$failed } {
-      return $round
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if { ![string match *DRT-1231* $message] || [llength $pins] == 0 } {
-      error "detailed route failed: $message"
-    }
-    set nets {}
-    foreach {line pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if { $inst eq "NULL" } {
-        error "DRT-1231 names $pin, which the database lacks"
-      }
-      set try [expr {[dict exists $tries $pin] ? [dict get $tries $pin] + 1 : 0}]
-      dict set tries $pin $try
-      if { $try == 0 } {
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if { $net ne "NULL" } {
-          lappend nets $net
-        }
-        puts "ECO: no access point at $pin, route round $round, its net routed again"
-        continue
-      }
-      set reach [expr {[lindex {0 0 2 5} [expr {min($try, 3)}]] * $dbu}]
-      set box [$inst getBBox]
-      foreach other [$block getInsts] {
-        set near [$other getBBox]
-        if { [$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
-             || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach } {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if { $net ne "NULL" && ![$net isSpecial] } {
-            lappend nets $net
-          }
-        }
-      }
-      puts "ECO: no access point at $pin, route round $round, nets of cells within [expr {$reach / $dbu}] um routed again"
-    }
-    incr ::rerouted [reroute $nets]
-  }
-  error "detailed route still stops at pins without access points after $round rounds"
-}
 
 set route_rounds [route_changed $route_args]
 for { set round 0 } { $round < 5 && [check_antennas] } { incr round } {
