@@ -260,3 +260,23 @@ proc centroid { insts } {
   }
   return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
+
+# The base's router settings, the base's antenna repair, then fill. Returns
+# the number of extra route rounds.
+proc route_and_fill { } {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1]
+  set rounds [route_changed $route_args]
+  for { set round 0 } { $round < 5 && [check_antennas] } { incr round } {
+    repair_antennas
+    route_changed $route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  if { ![design_is_routed] } {
+    error "the ECO leaves unrouted nets"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  return $rounds
+}

@@ -2,8 +2,9 @@
 """Write the README's table of targets from one release run.
 
 The run is `make signoff` with its output kept in a log. The table reads the
-two sign-off reports (build/signoff/rcs and build/signoff/rcs_sell_only), the
-clock tables and the views' read-back of the ECO's database, and the own
+three sign-off reports (build/signoff/rcs, rcs_sell_only and
+rcs_lane_counters), the clock tables and the views' read-back of the last
+ECO's database, and the own
 checks' verdict lines in the log. It replaces the lines between the two
 markers in README.md. A missing report, figure or verdict line fails the
 script and leaves README.md as it was."""
@@ -16,7 +17,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BEGIN = "<!-- release table: written by scripts/release_table.py; do not edit by hand -->"
 END = "<!-- end of release table -->"
-ECO = os.path.join(ROOT, "build", "eco", "sell_only")
+ECO = os.path.join(ROOT, "build", "eco", "lane_counters")
 
 
 class Missing(Exception):
@@ -78,7 +79,7 @@ def worst_slew(text):
 
 
 def table(args):
-    base, eco = report("rcs"), report("rcs_sell_only")
+    base, sell_only, eco = report("rcs"), report("rcs_sell_only"), report("rcs_lane_counters")
     tables = open(os.path.join(ECO, "clock_tables", "tables.rst")).read()
     readback = open(os.path.join(ECO, "views", "readback", "readback.rst")).read()
     log = open(args.log).read()
@@ -114,7 +115,10 @@ def table(args):
     hold = lambda data, corner: figure(data, "slack", "hold_slack_func_%s_ns" % corner)
     lines = [
         ("sign-off of the base database, `rcs`", "SIGNOFF PASS", verdict(base), "`signoff run`"),
-        ("sign-off of the ECO database, `rcs_sell_only`", "SIGNOFF PASS", verdict(eco), "`signoff run`"),
+        ("sign-off of the sell-only ECO database, `rcs_sell_only`", "SIGNOFF PASS", verdict(sell_only),
+         "`signoff run`"),
+        ("sign-off of the lane-counter ECO database, `rcs_lane_counters`", "SIGNOFF PASS", verdict(eco),
+         "`signoff run`"),
         ("throughput, both lanes at full rate (patched bench)", "416 orders per 1,000 cycles or more",
          "%.2f" % figure(eco, "bench", "bench_orders_per_kcycle"), "bench `workload`"),
         ("latency, last ingress beat to second egress beat", "24 core cycles or less",
@@ -125,7 +129,10 @@ def table(args):
         ("coverage of lines and branches (patched RTL)", "90% each",
          "%.1f%% and %.1f%%" % (figure(eco, "coverage", "lines_percent"),
                                 figure(eco, "coverage", "branches_percent")), "`signoff run`"),
-        ("ECO size: cells added and moved, nets rerouted", "160, 0 and 600 at most",
+        ("sell-only ECO size: cells added and moved, nets rerouted", "160, 0 and 600 at most",
+         "%d, %d and %d" % (figure(sell_only, "frozen", "cells_added"), figure(sell_only, "frozen", "cells_moved"),
+                            figure(sell_only, "frozen", "nets_rerouted")), "`signoff run` (frozen)"),
+        ("lane-counter ECO size: cells added and moved, nets rerouted", "100, 0 and 400 at most",
          "%d, %d and %d" % (figure(eco, "frozen", "cells_added"), figure(eco, "frozen", "cells_moved"),
                             figure(eco, "frozen", "nets_rerouted")), "`signoff run` (frozen)"),
         ("setup after routing, SS with OCV, func and shift", "met",

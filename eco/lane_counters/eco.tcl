@@ -168,20 +168,7 @@ puts "ECO: $rerouted nets routed again"
 
 # DETAILED ROUTE, ANTENNAS AND FILL
 # The same router settings as the base's route stage.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1]
-set route_rounds [route_changed $route_args]
-for { set round 0 } { $round < 5 && [check_antennas] } { incr round } {
-  repair_antennas
-  route_changed $route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if { ![design_is_routed] } {
-  error "the ECO leaves unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+set route_rounds [route_and_fill]
 
 # RESULTS
 # No register is added, so the scan chains stay as they are.

@@ -235,21 +235,7 @@ puts "ECO: [llength $added] cells added, [llength $scan_inserts] registers"
 # Base cells are locked, so legalization moves only the new cells into free
 # sites near the cells that they serve.
 global_connect
-set is_added [dict create]
-foreach inst $added {
-  dict set is_added $inst 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if { ![dict exists $is_added $inst] && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+place_new_cells $added
 check_placement -verbose
 
 # ROUTES OF THE CHANGED NETS
@@ -301,21 +287,7 @@ global_route -end_incremental
 # DETAILED ROUTE, ANTENNAS AND FILL
 # The same router settings as the base's route stage.
 set_propagated_clock [all_clocks]
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1]
-
-set route_rounds [route_changed $route_args]
-for { set round 0 } { $round < 5 && [check_antennas] } { incr round } {
-  repair_antennas
-  route_changed $route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if { ![design_is_routed] } {
-  error "the ECO leaves unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+set route_rounds [route_and_fill]
 
 # RESULTS
 # Each new register stands in its scan chain just ahead of its sibling.
