@@ -1370,8 +1370,35 @@ checked in every bench run, hold all four words to this.
 - At the rx side the synchronized read pointer moves by one or two steps, or
   by more only when the rx side has ignored it for a whole cycle already.
 
+The synchronizers have no reset, so these checks start 31 cycles after both
+domains have been in reset for two cycles, once the resets' clears have
+reached every synchronizer.
+
 The patch ``eco/lane_counters/rtl.patch`` holds the RTL change and the
 assertions, and ``eco/lane_counters/tests.patch`` the bench change.
+
+Verification
+~~~~~~~~~~~~
+
+The bench change was written from the interface specification. In the
+``reset_alone`` run each lane gets a few stray beats, so that its framing
+count's Gray code has two or more bits set, and then 70 orders while the other
+lane is silent, so that 4 to 6 of them are dropped. The lane is then reset for
+the minimum of 64 rx cycles while software reads both counters over and over.
+A read during the reset must return the count before it or 0, a read more
+than 20 ns after the reset ends must return 0, and counting must start again
+from 0.
+
+- On the patched RTL every bench run passes (18 of 18 items).
+- On the RTL without the mend but with the assertions, ``reset_alone`` fails
+  at the framing and dropped assertions of both lanes, and ``reset_min``
+  at lane A's framing assertion. The reads themselves pass there, since a
+  zero-delay simulation moves all bits of a word at once.
+- From random start states (Verilator's random reset, seeds 1 to 10 for each
+  of ``reset_min``, ``reset_alone``, ``random``, ``framing`` and
+  ``idle_lane``) all 50 runs pass. Checks that started with the others' arming
+  failed in about half of such runs, on the random contents of the
+  synchronizers.
 
 Build
 ~~~~~

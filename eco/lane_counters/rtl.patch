@@ -82,33 +82,50 @@
    end
  
    always_ff @(posedge core_clk) begin
-@@ -495,6 +507,32 @@
+@@ -495,6 +507,49 @@
    assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || rx_rst !== 1'b0 || !rx_checks_on || !core_checks_on)
      $onehot0(core_wptr ^ $past(core_wptr)));
  
 +  // In a reset a Gray word can jump by several bits. Its reader must then
 +  // have ignored it for a whole cycle already, so that no mix of old and new
 +  // bits is used. The read pointer steps twice between rx samples in a flush.
++  // These checks start 31 cycles after both domains' checks, since the
++  // synchronizers have no reset and take a start state only from the clears
++  // that the resets make.
 +  logic core_copies;  // assertions only
 +  logic rx_reads;  // assertions only
++  logic [4:0] core_gray_wait = '0;  // assertions only
++  logic [4:0] rx_gray_wait = '0;  // assertions only
 +
 +  assign core_copies = core_rst & !lane_seen_run;
 +  assign rx_reads    = rx_run & !rx_rst & core_seen_run;
 +
-+  assert property (@(posedge core_clk) disable iff (rx_checks_on !== 1'b1 || core_checks_on !== 1'b1)
++  always_ff @(posedge core_clk) begin
++    if (rx_checks_on === 1'b1 && core_checks_on === 1'b1 && core_gray_wait != 5'd31) begin
++      core_gray_wait <= core_gray_wait + 5'd1;
++    end
++  end
++
++  always_ff @(posedge rx_clk) begin
++    if (rx_checks_on === 1'b1 && core_checks_on === 1'b1 && rx_gray_wait != 5'd31) begin
++      rx_gray_wait <= rx_gray_wait + 5'd1;
++    end
++  end
++
++  assert property (@(posedge core_clk) disable iff (core_gray_wait != 5'd31)
 +    $onehot0(framing_sync ^ $past(framing_sync)) || (!lane_seen_run && $past(!lane_seen_run)));
 +
-+  assert property (@(posedge core_clk) disable iff (rx_checks_on !== 1'b1 || core_checks_on !== 1'b1)
++  assert property (@(posedge core_clk) disable iff (core_gray_wait != 5'd31)
 +    $onehot0(dropped_sync ^ $past(dropped_sync)) || (!lane_seen_run && $past(!lane_seen_run)));
 +
-+  assert property (@(posedge core_clk) disable iff (rx_checks_on !== 1'b1 || core_checks_on !== 1'b1)
++  assert property (@(posedge core_clk) disable iff (core_gray_wait != 5'd31)
 +    $onehot0(core_wptr ^ $past(core_wptr)) || (core_copies && $past(core_copies)));
 +
-+  assert property (@(posedge core_clk) disable iff (rx_checks_on !== 1'b1 || core_checks_on !== 1'b1)
++  assert property (@(posedge core_clk) disable iff (core_gray_wait != 5'd31)
 +    (core_copies || !$past(core_copies)) || (core_wptr == $past(core_wptr, 1) && core_wptr == $past(core_wptr, 2)
 +                                              && core_wptr == $past(core_wptr, 3)));
 +
-+  assert property (@(posedge rx_clk) disable iff (rx_checks_on !== 1'b1 || core_checks_on !== 1'b1)
++  assert property (@(posedge rx_clk) disable iff (rx_gray_wait != 5'd31)
 +    $onehot0(rx_rptr ^ $past(rx_rptr)) || gray_to_slot(rx_rptr) - gray_to_slot($past(rx_rptr)) == 7'd2
 +    || (!rx_reads && $past(!rx_reads)));
 +
