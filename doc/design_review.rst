@@ -252,3 +252,59 @@ Its rows have the prefix EC.
        and back while its orders flow.
      - pass: ``sell_only`` passed, 20 flag changes on account 860
 
+
+Lane-counter ECO
+----------------
+
+The fault in the first row was found in the landed design after release 1.0,
+from the RTL and the constraints, and the other rows came from checking the
+remaining Gray crossings and the new checks. Their rows have the prefix LC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - LC-01
+     - Lane A has counted 341 framing errors (Gray 0x01FF). A lane reset
+       clears the count to 0 in the rx clock in which the lane's run flag
+       falls, and the nine changing bits reach the core's synchronizer spread
+       over up to 1 ns. A core edge that still sees bit 8 set makes the core's
+       copy 511, which an A_FRAMING read returns: a count the lane never had.
+       The dropped counts fail alike.
+     - medium
+     - The rx side clears the counts four rx clocks into the reset, and the
+       core's copies load 0 from the cycle after it sees the run flag low.
+     - RTL assertions that a synchronized count changes by more than one bit
+       only after the core has seen the lane in reset for a whole cycle. The
+       ``reset_alone`` case with multi-bit counts and reads through a minimum
+       lane reset, ``reset_min``. The ECO's sign-off.
+     - pass on the patched RTL (18 of 18 items); the unmended RTL fails
+       ``reset_alone`` and ``reset_min`` at these assertions
+   * - LC-02
+     - The sign-off's crossing entry for the slot pointers gave one Gray step
+       per clock as the reason, but a joint reset clears the write pointer
+       and loads the read pointer in one jump each.
+     - low
+     - None in the logic: in a joint reset the other side ignores the pointer
+       or loads it in every cycle until the overlap of the resets has let it
+       settle (specification, Joint resets). The reason now says so.
+     - RTL assertions that a multi-bit change of either synchronized pointer
+       comes only while its reader ignores or reloads it, and that the write
+       pointer is stable for three cycles when the reloading ends.
+       ``reset_min`` with joint resets.
+     - pass: every bench run on the patched RTL
+   * - LC-03
+     - The new checks armed as the others do, two cycles into both resets,
+       failed from random start states, because the synchronizers have no
+       reset and hold random words until the resets' clears reach them.
+     - low
+     - The Gray checks start 31 cycles later.
+     - Runs from random start states (Verilator's random reset).
+     - pass: 50 runs of ``reset_min``, ``reset_alone``, ``random``,
+       ``framing`` and ``idle_lane``, seeds 1 to 10

@@ -1400,6 +1400,11 @@ from 0.
   failed in about half of such runs, on the random contents of the
   synchronizers.
 
+The bench's model clears its framing count at a lane reset but not its
+dropped count, so a run that reset a lane after the model had counted drops
+could expect a wrong count. Only the new reset case resets a lane after
+drops, and it passes.
+
 Build
 ~~~~~
 
