@@ -1418,9 +1418,12 @@ procedures that both ECO scripts need from ``eco/procs.tcl``.
   its register, where the clear is an input from the lane's reset
   synchronizer. The script collects the cells that serve only the 32 count
   registers of a lane, and moves every such input from the reset to the
-  reset gated by ``reset_settle[3]``, in the same polarity. One NOR2 and one
-  OR2 per lane make the gated reset from an inverted copy of the reset and
-  the inverted output of ``reset_settle[3]``. The enables keep the ungated
+  reset gated by ``reset_settle[3]``, in the same polarity. A buffer of the
+  reset tree whose loads all serve the counts takes the gated reset at its
+  own input instead. One NOR2 and one OR2 per lane, amid the counts, make the
+  gated reset from an inverted copy of the reset that also serves other logic
+  and from the inverted output of ``reset_settle[3]``, which a BUFx4f beside
+  that register drives over the 40 um to them. The enables keep the ungated
   reset.
 - Core side. An AND2 ahead of each of the 64 D pins takes the run flag, which
   one INVx3 per group of 16 registers makes from the synchronizer's inverted
@@ -1435,8 +1438,10 @@ database and keeps the ports, pins, pin order, outline and placement.
 Cost estimate
 ~~~~~~~~~~~~~
 
-The estimate was made before the first run, from the netlist of the base's
-placement, in which each lane's counts take the reset at 16 to 20 gates.
+The estimate was made before the first run on a routed database, from the
+script's edit and placement steps tried on the base's tree database (run
+lc-0 in the run table). There lane A's counts took the reset at six gates
+and one buffer, and lane B's at two buffers that serve only the counts.
 
 - Cells added: 72, that is 2 gates for the gated reset, 2 inverters and 32
   AND2 in each lane. The goal allows 100, for antenna diodes.
@@ -1449,3 +1454,10 @@ placement, in which each lane's counts take the reset at 16 to 20 gates.
   path of about half a core cycle, and feed only the AHB answer. The reset
   paths in the rx domain have a whole rx cycle. No new cell lies on the
   egress paths.
+
+Run lc-1's sign-off measured the cost (``runs/eco_lane_counters.rst``): 72
+cells added, no cell moved or resized, and 165 nets rerouted against the goal
+of 400, with setup and hold at the sell-only ECO's figures. It also found the
+gated reset's input from ``reset_settle[3]`` 2.8 ps over the slew limit in
+lane B, so the script now adds a buffer beside that register in each lane,
+74 cells in all.

@@ -26,3 +26,7 @@ eco-3,sell-only ECO on route-10: routed with 1376 router markers; netlist unread
 eco-4,sell-only ECO on route-10: SIGNOFF PASS at rcs_sell_only; 109 cells added; 557 nets rerouted; 1261 incremental-router markers none in the written layout,4,63711,9677.3,53.8,1.8,0.0,1.8,0,0,eco_sell_only.rst
 eco-5,sell-only ECO repeated from route-10's database: the same routed and final databases; netlist; DEF; SPEF and chain list as eco-4,4,63711,9677.3,53.8,-,-,-,0,-,eco_sell_only.rst
 eco-6,sell-only ECO on route-10 with the cleaned-up runner: the same results as eco-5,4,63711,9677.3,53.8,-,-,-,0,-,eco_sell_only.rst
+route-11,make signoff of fa2c250 stopped after the base sign-off: base equals route-10 byte for byte; SIGNOFF PASS at rcs,4,63602,9659.0,53.8,1.8,0.0,1.8,0,0,eco_lane_counters.rst
+eco-7,sell-only ECO with the shared procedures on route-11's base: the same routed and final databases as eco-4,4,63711,9677.3,53.8,-,-,-,0,-,eco_lane_counters.rst
+lc-0,lane-counter ECO edit and placement steps on route-11's tree database: 72 cells legalized; no route,4,-,-,53.8,-,-,-,-,-,eco_lane_counters.rst
+lc-1,lane-counter ECO on eco-7: 72 cells added; 165 nets rerouted; router 0; SIGNOFF FAIL at rcs_lane_counters (slew 322.8 ps on two new gates; rtl finds no partner for tx_valid); equiv; bench and gatesim pass,4,63783,9683.7,53.8,1.8,0.0,1.8,0,0,eco_lane_counters.rst

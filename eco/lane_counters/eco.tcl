@@ -29,7 +29,10 @@ foreach lane {a b} {
   # loads are all such cells takes it at its own input. The counts' enables
   # keep the ungated reset, so a count holds in the first clocks of the reset.
   set reset_nets [polarity_nets [pin_net [register $prefix.u_rx_rst_sync.stage\[1\]] QN]]
-  set settle_n [pin_net [register $prefix.reset_settle\[3\]] QN]
+  # The new gates stand amid the counts, about 40 um from reset_settle[3],
+  # so a buffer beside that register drives its output to them.
+  set settle [register $prefix.reset_settle\[3\]]
+  set settle_n [gate BUFx4f_ASAP7_75t_R ${tag}_settle $settle [list A [pin_net $settle QN]]]
   set counts {}
   set count_d [dict create]
   foreach name {framing_gray dropped_gray} {

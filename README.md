@@ -31,34 +31,58 @@ worst data slew at SS is 285.5 ps. Its other figures lie within 0.6 ps
 
 ![Floorplan of release 1.0 (run route-6): macros, cells by unit, pins by interface](runs/floorplan.png)
 
-## Release 1.1 in progress: sell-only accounts
+## Release 1.1 in progress: sell-only accounts and lane counters
 
-Release 1.1 adds sell-only accounts (flags bit 121, reject reason 5) as a
-functional ECO on the routed database, and is not released yet. The frozen
-RTL and flow still build release 1.0's design, which stays buildable from
-tag `rcs-1.0`. `eco/sell_only/` holds the RTL patch, the bench patch and the
-ECO script, and `make signoff` now signs off the base at `rcs`, applies the
-ECO to the base database of the same run, signs it off at `rcs_sell_only`
-and runs the own checks and the views on the ECO's database. The
-specification (Sell-only ECO) describes the change and its build, and
-`runs/eco_sell_only.rst` the runs so far.
+Release 1.1 adds sell-only accounts (flags bit 121, reject reason 5) and
+mends the lane counters' reset crossing, each as a functional ECO on a routed
+database, and is not released yet. The frozen RTL and flow still build
+release 1.0's design, which stays buildable from tag `rcs-1.0`.
+`eco/sell_only/` changes the base database, and `eco/lane_counters/` the
+sell-only ECO's database; each holds its RTL patch, its bench patch and its
+ECO script. `make signoff` signs off the base at `rcs`, builds both ECOs,
+signs them off at `rcs_sell_only` and `rcs_lane_counters`, and runs the own
+checks and the views on the last ECO's database. The specification
+(Sell-only ECO, Lane counter ECO) describes the changes and their builds, and
+`runs/eco_sell_only.rst` and `runs/eco_lane_counters.rst` the runs.
 
 The patched bench passes on the patched RTL with 416.62 orders per 1,000
 cycles and 21.5 cycles of latency, and its mutants and coverage pass. Run
-eco-4 applied the ECO to route-10's base database (sha1 30b93726): 109 cells
-added with 25 registers, no base cell moved or resized, 557 nets rerouted.
-Its sign-off ended in SIGNOFF PASS at `rcs_sell_only` (29 passed), with
-setup +1.806 ps and hold +1.759 ps at SS, equivalence with the patched RTL,
-and `core_clk` at 244.5 to 302.2 ps with 57.8 ps of skew at SS; the four-state
-run, the scan shift, the clock tables and the views' read-back pass on its
-database, and run eco-5 repeated it from the same start database with
-byte-identical results (`runs/eco_sell_only.rst`). The views now carry an
-early model beside each corner's model for min analysis, and the read-back
-also compares hold values, earliest arrivals and the egress window at the
-top; the models lose the egress window's CRPR credit (14.1 ps at SS), which
-the integration notes list. Release 1.1 is not released yet: its release run,
-one clean `make signoff` of the release commit, has not been made, so the
-target table below is still release 1.0's.
+eco-4 applied the sell-only ECO to route-10's base database (sha1 30b93726):
+109 cells added with 25 registers, no base cell moved or resized, 557 nets
+rerouted. Its sign-off ended in SIGNOFF PASS at `rcs_sell_only` (29 passed),
+with setup +1.806 ps and hold +1.759 ps at SS, equivalence with the patched
+RTL, and `core_clk` at 244.5 to 302.2 ps with 57.8 ps of skew at SS; the
+four-state run, the scan shift, the clock tables and the views' read-back
+pass on its database, and run eco-5 repeated it from the same start database
+with byte-identical results (`runs/eco_sell_only.rst`). The views carry an
+early model beside each corner's model for min analysis; the models lose the
+egress window's CRPR credit (14.1 ps at SS), which the integration notes
+list.
+
+In release 1.0 and the sell-only ECO, a lane reset clears the lane's Gray
+counts in the clock in which the lane's run flag falls, while the core goes on
+reading them, so a read of A_FRAMING, A_DROPPED, B_FRAMING or B_DROPPED in the
+first cycles of a lane reset can return a count that the lane never had. The
+lane-counter ECO clears the counts four rx clocks later and has the core read
+0 for them once it sees the lane in reset. RTL assertions hold every Gray
+crossing to one step between the samples that its reader uses, and on the RTL
+before the mend they fail in the `reset_min` run.
+Run lc-1 applied the lane-counter ECO to the sell-only database of this build
+(run eco-7, which equals eco-4 byte for byte): 72 cells added, no existing
+cell moved, 144 nets routed again, and no flavor change
+(`runs/eco_lane_counters.rst`). Its sign-off ended in SIGNOFF FAIL at
+`rcs_lane_counters` (27 passed). Equivalence with the patched RTL, the bench
+on RTL and netlists, timing (setup +1.806 ps and hold +1.759 ps at SS),
+layout, DRC and LVS pass, but two new gates of lane B see 322.8 ps of input
+slew against the limit of 320 ps, and the RTL comparison finds no partner
+for `tx_valid`, which shares its register with `tx_tag[0]` as in every
+earlier netlist. The script now adds a buffer for that slew, not yet run;
+both misses stand in `signoff/pending`. The scan shift, the clock tables
+and the four-state run pass on the ECO.
+
+Release 1.1 is not released yet: its release run, one clean `make signoff`
+of the release commit, has not been made, so the target table below is
+still release 1.0's.
 
 ## RTL freeze
 
