@@ -203,6 +203,10 @@ and the pictures, SymbiYosys for `make formal`, and rumur (Debian package) for `
 | `make gds` | the flow to GDS |
 | `make checks` | the project's own checks on the final design: the four-state run (`make xprop`), the scan shift through every chain (`make scan`) and the clock and skew tables at SS and FF (`make clocks`) |
 | `make views` | the hand-off views (abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes, GDS) from the final database, each then read back by a tool that uses it |
-| `make signoff` | from a clean checkout: the flow to GDS, a whole sign-off run, the own checks and the hand-off views |
+| `make eco` | both ECOs: the sell-only ECO on the base database, then the lane-counter ECO on its result (`scripts/eco_run.py`) |
+| `make eco-signoff` | the sign-off runs of both ECO databases, `rcs_sell_only` and `rcs_lane_counters` |
+| `make eco-checks` | the own checks and the views on the lane-counter ECO's database |
+| `make eco-repeat` | the lane-counter ECO a second time from the same start database, compared byte for byte (outside `make signoff`) |
+| `make signoff` | from a clean checkout: the flow to GDS, the base's sign-off, both ECOs and their sign-off runs, the own checks and the hand-off views on the last ECO's database, and the proofs |
 
 `build/` holds every result and may be a link to a cache folder.
