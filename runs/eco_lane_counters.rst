@@ -97,7 +97,9 @@ not run beside a sign-off of the same ECO)::
   ``tx_valid`` is driven from ``u_egress.tx_tag[0]``. The base's and eco-4's
   netlists have the same structure there, and their ``rtl`` checks passed.
   Why the check found no partner for ``tx_valid`` in lc-1 was not found in
-  this session. The ``equiv`` check, which compares the same netlist with the
+  this session. Run alone (``--only rtl``, 161 s) it failed the same way,
+  while the same check of the sell-only configuration on eco-7's database
+  passed, so the miss comes with the lane-counter RTL or its netlist. The ``equiv`` check, which compares the same netlist with the
   resynthesized patched RTL register by register, passed, and so did the
   gate-level bench runs on the final netlist.
 
@@ -120,7 +122,8 @@ Own checks on lc-1's database
   SLVT 10,321 of 63,783 cells (16.2%).
 - The four-state run on the patched RTL (``scripts/check_xprop.py``): XPROP
   CHECK PASS.
-- ``make eco-views`` was still running when this record was written, and its result is not recorded here.
+- ``make eco-views``: VIEWS PASS, 13 views, and READBACK PASS (19 arcs at 3
+  corners, 2 slews and 2 loads).
 
 Before and after
 ----------------
