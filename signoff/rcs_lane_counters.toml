@@ -12,7 +12,8 @@ gds = "build/eco/lane_counters/flow/results/asap7/rcs/lane_counters/6_final.gds"
 [frozen]
 start = "build/eco/sell_only/flow/results/asap7/rcs/sell_only/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO on the routed sell-only database: new cells go into free sites and existing cells may change flavor only"
+except = ["u_egress.tx_tag[0]$_SDFF_PN0_"]
+reason = "a functional ECO on the routed sell-only database: new cells go into free sites and existing cells may change flavor only; the register that synthesis shares for tx_valid and tx_tag[0] takes tx_valid's name, in the same cell and place, so that the RTL comparison pairs it (specification, Lane counter ECO)"
 
 # ECO SIZE
 # Bounds from the estimate in the specification (Lane counter ECO), made

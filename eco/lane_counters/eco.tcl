@@ -173,9 +173,47 @@ puts "ECO: $rerouted nets routed again"
 # The same router settings as the base's route stage.
 set route_rounds [route_and_fill]
 
+# NAME OF THE tx_valid REGISTER
+# Synthesis shares one register for tx_valid and tx_tag[0], whose next states
+# are equal, under tx_tag[0]'s name, and the scan stage gave tx_tag[0] a copy
+# of its own. On the lane-counter RTL, sign-off's RTL comparison found no
+# partner for the RTL's tx_valid (run lc-1), so the register that drives the
+# tx_valid port takes that name. Its cell, place and wires stay as they are.
+set old_name {u_egress.tx_tag\[0\]$_SDFF_PN0_}
+set new_name {u_egress.tx_valid$_SDFF_PN0_}
+set flop [$block findInst $old_name]
+if { $flop eq "NULL" } {
+  error "no register $old_name"
+}
+set stage [driver [[$block findBTerm tx_valid] getNet]]
+while { $stage ne "" && ([is_buffer [$stage getInst]] || [is_inverter [$stage getInst]]) } {
+  set stage [driver [[[$stage getInst] findITerm A] getNet]]
+}
+if { $stage eq "" || [$stage getInst] ne $flop } {
+  error "tx_valid is not driven by $old_name through repeaters"
+}
+$flop rename $new_name
+puts "ECO: [$flop getName] drives tx_valid"
+
 # RESULTS
-# No register is added, so the scan chains stay as they are.
-file copy -force $::env(ECO_START_CHAINS) $::env(RESULTS_DIR)/scan_chains.txt
+# No register is added, so the scan chains stay as they are, with the
+# renamed register under its new name.
+set listing [open $::env(ECO_START_CHAINS)]
+set chains [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set renamed 0
+while { [gets $listing line] >= 0 } {
+  set fields [split $line " "]
+  if { [lindex $fields 2] eq $old_name } {
+    set fields [lreplace $fields 2 2 $new_name]
+    incr renamed
+  }
+  puts $chains [join $fields " "]
+}
+close $listing
+close $chains
+if { $renamed != 1 } {
+  error "$old_name is $renamed times in the scan chains"
+}
 puts "ECO: [llength $added] cells added, $rerouted nets routed again, [expr {$route_rounds + 1}] route rounds"
 
 # The flow's finish stage takes 5_route.odb from here. It is written last, so
