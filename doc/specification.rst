@@ -1428,12 +1428,22 @@ procedures that both ECO scripts need from ``eco/procs.tcl``.
 - Core side. An AND2 ahead of each of the 64 D pins takes the run flag, which
   one INVx3 per group of 16 registers makes from the synchronizer's inverted
   output.
-- No register is added, so the scan chains stay as they are. Placement,
-  routing, antennas, fill and the finish stage follow the sell-only ECO.
+- Name of the ``tx_valid`` register. ``tx_valid`` and ``tx_tag[0]`` have the
+  same next state, so synthesis keeps one register for both, under
+  ``tx_tag[0]``'s name, and the scan stage gives ``tx_tag[0]`` a copy of its
+  own. On the lane-counter RTL, sign-off's RTL comparison finds no partner
+  for the RTL's ``tx_valid`` under that name, and proves every output and
+  register once the register is named ``u_egress.tx_valid``. The script
+  therefore renames the register that drives the ``tx_valid`` port, and stops
+  if any other register drives it; cell, place and wires stay as they are.
+- No register is added, so the scan chains stay as they are, with the renamed
+  register under its new name. Placement, routing, antennas, fill and the
+  finish stage follow the sell-only ECO.
 
 The ECO has its own sign-off configuration, ``signoff/rcs_lane_counters.toml``,
 with the same limits. Its ``[frozen]`` table names the sell-only ECO's
-database and keeps the ports, pins, pin order, outline and placement.
+database and keeps the ports, pins, pin order, outline and placement, with
+the renamed register's old name as its one exception.
 
 Cost estimate
 ~~~~~~~~~~~~~
@@ -1455,9 +1465,9 @@ and one buffer, and lane B's at two buffers that serve only the counts.
   paths in the rx domain have a whole rx cycle. No new cell lies on the
   egress paths.
 
-Run lc-1's sign-off measured the cost (``runs/eco_lane_counters.rst``): 72
-cells added, no cell moved or resized, and 165 nets rerouted against the goal
-of 400, with setup and hold at the sell-only ECO's figures. It also found the
-gated reset's input from ``reset_settle[3]`` 2.8 ps over the slew limit in
-lane B, so the script now adds a buffer beside that register in each lane,
-74 cells in all.
+Run lc-2's sign-off (SIGNOFF PASS, ``runs/eco_lane_counters.rst``) measured
+the cost: 74 new cells, the renamed register (counted once as removed and
+once as added), no cell moved or resized, and 167 nets rerouted against the
+goal of 400, with setup and hold at the sell-only ECO's figures. The worst
+input slew at SS is 308.6 ps against 320 ps, at the core side's inverter of
+lane B's framing copies.

@@ -125,30 +125,112 @@ Own checks on lc-1's database
 - ``make eco-views``: VIEWS PASS, 13 views, and READBACK PASS (19 arcs at 3
   corners, 2 slews and 2 loads).
 
+Cause of the RTL comparison's miss
+----------------------------------
+
+The RTL comparison pairs registers by name, and pairs a register that
+synthesis merged by proving the next states equal. Two probes on lc-1's
+database, each ``signoff run --only rtl`` with a configuration of its own
+outside the repository:
+
+- With ``[[retimed]]`` listing ``tx_valid``: PASS, with 12 points resting on
+  the random runs (``tx_valid``, the macro input
+  ``u_rob.u_rob_lo.u_macro/ren_in``, ``u_rob.eg_valid`` and 9 more) against
+  4 on eco-4.
+- With the register that drives ``tx_valid`` renamed from
+  ``u_egress.tx_tag[0]`` to ``u_egress.tx_valid`` in a copy of the database:
+  PASS, 7 of 7 items, with the same 4 points on the random runs as eco-4
+  (``u_reject.rej_data[47]``, ``[61]``, ``[62]``, ``[63]``). ``equiv`` on
+  that copy passed (6 of 6), and ``frozen`` passed once ``[frozen]`` listed
+  the old name as an exception.
+
+The netlists of lc-1 and eco-7 drive ``tx_valid`` and ``tx_tag[0]`` alike,
+and the check's optimized RTL read, run again by hand on both patched
+sources, keeps ``tx_valid`` and ``tx_tag[0]`` as two registers in both. Why
+the merged register found its partner on eco-7's sources and not on the
+lane-counter sources was not found; the check's notes say only that it has
+none. The second probe gives the full proof, so the script renames that
+register (specification, Lane counter ECO, Build).
+
+Run lc-2
+--------
+
+Run lc-2 is ``make eco`` with the script and configuration of commit
+037ab31 (the BUFx4f beside each lane's ``reset_settle[3]`` and the rename),
+on eco-7's database (sha1 41cc8385), 8 threads. The script found the same clears as in lc-1 and
+printed::
+
+   ECO: 74 cells added
+   ECO: 146 nets routed again
+   ECO: u_egress.tx_valid$_SDFF_PN0_ drives tx_valid
+   ECO: 74 cells added, 146 nets routed again, 1 route rounds
+   Setup repair: 0 cells changed flavor
+   Egress trim: 0 cells changed flavor
+
+Legalization moved the new cells by 1.1 um at most. The detailed route ended
+its iterations with 131, 23, 20, 4, 4 and 0 violations, in 21 minutes (peak
+26.7 GB). The whole ECO, with the finish stage, took 36 minutes. The final
+database has sha1 e75895bc3366c4c8627c6262f88268f7e24f5ce6.
+
+``signoff run signoff/rcs_lane_counters.toml`` first failed only on the two
+rows of ``signoff/pending``, under which nothing failed any more. With the
+rows removed, ``signoff run signoff/rcs_lane_counters.toml --record`` ended in
+SIGNOFF PASS with 29 checks passed (antenna, rebuilt, levels, faults and
+record not applicable) and wrote the configuration's rows of
+``runs/signoff.csv``:
+
+- Slew: no pin over at any corner; the worst at SS is 308.6 ps at pin A of
+  ``eco_lane_counters_b_framing_seen``, an inverter of the core side, against
+  320 ps. The gated resets' inputs are no longer the worst.
+- RTL comparison: 7 of 7 items (and the pending item), with the same 4
+  points on random runs as eco-4.
+- Equivalence with the resynthesized patched RTL: 167 outputs, 9,679
+  registers, 9,651 clocks and resets, 1,140 macro inputs proved.
+- Bench 18 of 18 items, gate-level runs 24 of 24, mutants and coverage pass
+  (survivors 7, 24, 107 and 108, as before).
+- Frozen: 0 changes beyond the one exception; 75 cells added (74 new and the
+  renamed register), 1 removed (the old name), 0 moved or resized, 167 nets
+  rerouted (goals 100, 0 and 400).
+- Timing: setup +1.806 ps and hold +1.759 ps at SS (func), hold +8.543 ps at
+  FF, shift setup +714.6 ps at SS; clock slew 53.99 ps at TT.
+- 63,785 cells and 9,683.9 um2; router violations 0, opens 0, judged DRC
+  markers 0; IR drop 2.49% and 53.55 mW at TT, both estimates from the
+  typical-only macro views.
+
+Own checks on lc-2's database, each run by the command of its make target
+beside the sign-off (the targets themselves would have built the ECO's
+sources afresh under it):
+
+- Scan: 9,651 scan flops in 11 chains, SCAN PASS.
+- Clock tables: CLOCK TABLES PASS, 84 judged figures. ``core_clk`` 244.5 to
+  302.2 ps with 57.8 ps of skew at SS and 148.6 to 194.5 ps with 45.8 ps at
+  FF. Every egress output changes 9.6 to 14.9 ps ahead of ``tx_clk`` at SS
+  and 3.4 to 8.9 ps at FF. SLVT 10,321 of 63,785 cells (16.2%).
+- Four-state run on the patched RTL: XPROP CHECK PASS.
+- Views: VIEWS PASS, 13 views, and READBACK PASS (19 arcs at 3 corners, 2
+  slews and 2 loads).
+
 Before and after
 ----------------
 
-=====================================  ===========  ===========
-figure                                 eco-7        lc-1
-=====================================  ===========  ===========
-cells                                  63,711       63,783
-cell area (um2)                        9,677.3      9,683.7
-setup at SS, func (ps)                 +1.806       +1.806
-hold at SS / FF, func (ps)             +1.759 /     +1.759 /
-                                       +8.554       +8.543
-worst data slew at SS (ps)             291.8        322.8
-core_clk skew at SS / FF (ps)          57.8 / 45.8  57.8 / 45.8
-IR drop (estimate)                     2.49%        2.49%
-power at TT (estimate, mW)             53.55        53.55
-=====================================  ===========  ===========
+=====================================  ===========  ===========  ===========
+figure                                 eco-7        lc-1         lc-2
+=====================================  ===========  ===========  ===========
+cells                                  63,711       63,783       63,785
+cell area (um2)                        9,677.3      9,683.7      9,683.9
+setup at SS, func (ps)                 +1.806       +1.806       +1.806
+hold at SS / FF, func (ps)             +1.759 /     +1.759 /     +1.759 /
+                                       +8.554       +8.543       +8.543
+worst data slew at SS (ps)             291.8        322.8        308.6
+core_clk skew at SS / FF (ps)          57.8 / 45.8  57.8 / 45.8  57.8 / 45.8
+IR drop (estimate)                     2.49%        2.49%        2.49%
+power at TT (estimate, mW)             53.55        53.55        53.55
+=====================================  ===========  ===========  ===========
 
 The eco-7 column is eco-4's sign-off, whose database eco-7 equals.
 
 Open
 ----
 
-- Run the script with the buffers (attempt 2 of the slew miss), then its
-  sign-off, the own checks and the views, and find why the RTL comparison
-  misses ``tx_valid``.
 - The release run, one clean ``make signoff`` of the release commit, is
-  still to be made.
+  still to be made; lc-2's figures come from the working build.
