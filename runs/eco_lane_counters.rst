@@ -210,6 +210,13 @@ sources afresh under it):
 - Views: VIEWS PASS, 13 views, and READBACK PASS (19 arcs at 3 corners, 2
   slews and 2 loads).
 
+Run lc-3 is ``make eco-repeat`` of commit acdc552: the lane-counter ECO a
+second time from eco-7's database into a folder of its own, 8 threads,
+beside a local CI run. ``5_route.odb``, ``6_final.odb``, ``6_final.v``,
+``6_final.def``, ``6_final.spef`` (without its date line) and
+``scan_chains.txt`` equal lc-2's byte for byte (``eco_repeat: lane_counters
+twice from start database 41cc8385...: the same results``).
+
 Before and after
 ----------------
 

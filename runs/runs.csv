@@ -31,3 +31,4 @@ eco-7,sell-only ECO with the shared procedures on route-11's base: the same rout
 lc-0,lane-counter ECO edit and placement steps on route-11's tree database: 72 cells legalized; no route,4,-,-,53.8,-,-,-,-,-,eco_lane_counters.rst
 lc-1,lane-counter ECO on eco-7: 72 cells added; 165 nets rerouted; router 0; SIGNOFF FAIL at rcs_lane_counters (slew 322.8 ps on two new gates; rtl finds no partner for tx_valid); equiv; bench and gatesim pass,4,63783,9683.7,53.8,1.8,0.0,1.8,0,0,eco_lane_counters.rst
 lc-2,lane-counter ECO on eco-7 with the settle buffers and tx_valid register renamed: 74 cells added; 167 nets rerouted; router 0; SIGNOFF PASS at rcs_lane_counters (29 passed),4,63785,9683.9,53.8,1.8,0.0,1.8,0,0,eco_lane_counters.rst
+lc-3,lane-counter ECO repeated from eco-7 (make eco-repeat): every result equal to lc-2 byte for byte,4,63785,9683.9,53.8,-,-,-,0,-,eco_lane_counters.rst
