@@ -876,7 +876,7 @@ would not close.
 When the other lane is active, the order also waits for that lane's bound to
 reach its timestamp. The interface specification has each item carry the time
 base's value at the moment its first beat is sent, and the time base tick at
-least once per rx clock.
+least once every 0.32 ns.
 
 - The other lane sends a heartbeat every 3 or 4 rx cycles, so the first one
   that reaches the order's timestamp is sent within 4 rx cycles of the order's
@@ -893,15 +893,16 @@ least once per rx clock.
 The wait therefore adds up to 2.4 cycles and one tick, and the order leaves
 after up to 21.3 + 2.4 = 23.7 cycles and one tick. The 0.3 cycles left inside
 the target are the longest tick that the budget allows, 0.32 ns, which the
-interface specification requires. The latency run uses a tick of 0.16 ns. With the other lane
-inactive it leaves after 21.3 cycles. The margin is thin, and it rests on the
-crossing bound. In RTL simulation a crossing takes at most 2 cycles, so the
-latency run can show up to 22.8. Each further register on this path, or a
-heartbeat interval outside 3 to 4 rx cycles, breaks the target. Heartbeats at
-every rx clock arrive faster than the core takes items from a lane (one every
-2 core cycles), queue up to the limit of 8 slots, and bring the bound to the
-merge late (24.5 to 26.0 cycles in RTL simulation). A window that
-commits straight from the lane's result registers would give back one cycle.
+interface specification requires. The latency run uses a tick of 0.16 ns. With
+the other lane inactive it leaves after 21.3 cycles. The margin is thin, and
+it rests on the crossing bound. In RTL simulation a crossing takes at most 2
+cycles, so the latency run can show up to 22.8. Each further register on this
+path, or a heartbeat interval outside 3 to 4 rx cycles, breaks the target.
+Heartbeats at every rx clock arrive faster than the core takes items from a
+lane (one every 2 core cycles), queue up to the limit of 8 slots, and bring
+the bound to the merge late (24.5 to 26.0 cycles in RTL simulation). A window
+that commits straight from the lane's result registers would give back one
+cycle.
 
 Timing at SS
 ~~~~~~~~~~~~
@@ -1321,15 +1322,10 @@ change was needed.
 Lane counter ECO
 ----------------
 
-A lane's reset cleared its framing and dropped counts in the rx clock in which
-the lane's run flag fell, while the core went on reading them. The clear is a
-jump of many Gray steps, and each bit reaches the core's synchronizer within
-the crossing bound of 1.0 ns, so a core edge inside that spread can take a mix
-of old and new bits. From a count of 341 (Gray 0x01FF) a core edge that sees
-only bit 8 still set reads 511, a count that the lane never had. A zero-delay
-simulation moves all bits at one instant and cannot show this. Release 1.1
-mends it with a second functional ECO, applied to the sell-only ECO's routed
-database (``eco/lane_counters/start`` names it).
+A lane reset cleared the Gray counts in one multi-bit jump while the core
+read them, so a read could return a count that the lane never had. Release
+1.1 mends this with a second functional ECO, applied to the sell-only ECO's
+routed database (``eco/lane_counters/start`` names it).
 
 Logic
 ~~~~~
@@ -1387,23 +1383,17 @@ lane is silent, so that 4 to 6 of them are dropped. The lane is then reset for
 the minimum of 64 rx cycles while software reads both counters over and over.
 A read during the reset must return the count before it or 0, a read more
 than 20 ns after the reset ends must return 0, and counting must start again
-from 0.
-
-- On the patched RTL every bench run passes (18 of 18 items).
-- On the RTL without the mend but with the assertions, ``reset_alone`` fails
-  at the framing and dropped assertions of both lanes, and ``reset_min``
-  at lane A's framing assertion. The reads themselves pass there, since a
-  zero-delay simulation moves all bits of a word at once.
-- From random start states (Verilator's random reset, seeds 1 to 10 for each
-  of ``reset_min``, ``reset_alone``, ``random``, ``framing`` and
-  ``idle_lane``) all 50 runs pass. Checks that started with the others' arming
-  failed in about half of such runs, on the random contents of the
-  synchronizers.
+from 0. A zero-delay simulation moves all bits of a word at one instant, so
+the reads alone cannot show a mixed word; the RTL assertions above judge the
+crossings themselves.
 
 The bench's model clears its framing count at a lane reset but not its
 dropped count, so a run that reset a lane after the model had counted drops
-could expect a wrong count. Only the new reset case resets a lane after
-drops, and it passes.
+could expect a wrong count. Only the ``reset_alone`` case resets a lane after
+drops.
+
+The bench runs on the RTL with and without the mend are in the run record of
+the lane-counter ECO (``runs/eco_lane_counters.rst``).
 
 Build
 ~~~~~
@@ -1448,13 +1438,12 @@ the renamed register's old name as its one exception.
 Cost estimate
 ~~~~~~~~~~~~~
 
-The estimate was made before the first run on a routed database, from the
-script's edit and placement steps tried on the base's tree database (run
-lc-0 in the run table). There lane A's counts took the reset at six gates
-and one buffer, and lane B's at two buffers that serve only the counts.
+The configuration's goals bound the ECO's size from this estimate.
 
-- Cells added: 72, that is 2 gates for the gated reset, 2 inverters and 32
-  AND2 in each lane. The goal allows 100, for antenna diodes.
+- Cells added: 74, that is in each lane 2 gates for the gated reset, the
+  BUFx4f, 2 inverters and 32 AND2. The frozen check also counts the renamed
+  register, once as removed and once as added. The goal allows 100, for
+  antenna diodes.
 - Cells moved: none, since the existing cells are locked while the new ones
   are legalized.
 - Nets routed again: about 150 nets change their pins (the 64 D nets, their
@@ -1465,9 +1454,5 @@ and one buffer, and lane B's at two buffers that serve only the counts.
   paths in the rx domain have a whole rx cycle. No new cell lies on the
   egress paths.
 
-Run lc-2's sign-off (SIGNOFF PASS, ``runs/eco_lane_counters.rst``) measured
-the cost: 74 new cells, the renamed register (counted once as removed and
-once as added), no cell moved or resized, and 167 nets rerouted against the
-goal of 400, with setup and hold at the sell-only ECO's figures. The worst
-input slew at SS is 308.6 ps against 320 ps, at the core side's inverter of
-lane B's framing copies.
+The ECO's runs and their measured figures are in its run record
+(``runs/eco_lane_counters.rst``).

@@ -3,8 +3,41 @@ Lane-counter ECO
 
 The lane-counter change is applied by ``eco/lane_counters/eco.tcl`` to the
 routed database of the sell-only ECO, which the same ``make eco`` builds from
-the routed base. The specification (Lane counter ECO) gives the fault, the
-change and the cost estimate.
+the routed base. The specification (Lane counter ECO) gives the change, the
+checks and the cost estimate; this record gives the fault in detail, the
+bench runs and the layout runs.
+
+Fault in release 1.0 and the sell-only ECO
+------------------------------------------
+
+A lane's reset cleared its framing and dropped counts in the rx clock in which
+the lane's run flag fell, while the core went on reading them. The clear is a
+jump of many Gray steps, and each bit reaches the core's synchronizer within
+the crossing bound of 1.0 ns, so a core edge inside that spread can take a mix
+of old and new bits. From a count of 341 (Gray 0x01FF) a core edge that sees
+only bit 8 still set reads 511, a count that the lane never had. A zero-delay
+simulation moves all bits at one instant and cannot show this in the reads;
+the RTL assertions of the ECO's patch judge the crossings instead.
+
+Bench runs
+----------
+
+The bench case and the assertions came with commit a052e71, whose runs gave:
+
+- On the patched RTL every bench run passed (18 of 18 items).
+- On the RTL without the mend but with the assertions, ``reset_alone``
+  failed at the framing and dropped assertions of both lanes, and
+  ``reset_min`` at lane A's framing assertion. The reads themselves passed
+  there, since a zero-delay simulation moves all bits of a word at once.
+- From random start states (Verilator's random reset, seeds 1 to 10 for each
+  of ``reset_min``, ``reset_alone``, ``random``, ``framing`` and
+  ``idle_lane``) all 50 runs passed. Checks that started with the others'
+  arming failed in about half of such runs, on the random contents of the
+  synchronizers, so the Gray checks start 31 cycles after the resets
+  (specification, Lane counter ECO, Logic).
+
+The sign-off of run lc-2 ran the bench again on the patched RTL (18 of 18
+items) and on its netlists (24 of 24), below.
 
 Base and sell-only ECO of this build
 ------------------------------------
@@ -30,7 +63,9 @@ Edits
 -----
 
 Run lc-0 tried the edit and placement steps on route-11's tree database
-(``4_cts.odb``), without routing. A first version of the script moved every
+(``4_cts.odb``), without routing, for the cost estimate. There lane A's
+counts took the reset at six gates and one buffer, and lane B's at two
+buffers that serve only the counts. A first version of the script moved every
 reset input of the cells that serve only the counts. Among them were three
 buffers of the reset tree whose loads all serve the counts, so their loads
 moved one by one and the buffers were left without loads, and one of them
@@ -190,7 +225,10 @@ record not applicable) and wrote the configuration's rows of
   (survivors 7, 24, 107 and 108, as before).
 - Frozen: 0 changes beyond the one exception; 75 cells added (74 new and the
   renamed register), 1 removed (the old name), 0 moved or resized, 167 nets
-  rerouted (goals 100, 0 and 400).
+  rerouted (goals 100, 0 and 400). The 74 new cells are the specification's
+  cost estimate; the script routed 146 nets again, against the estimate's
+  150, and the check counted 167 rerouted. Which further 21 nets the
+  detailed router changed was not looked at.
 - Timing: setup +1.806 ps and hold +1.759 ps at SS (func), hold +8.543 ps at
   FF, shift setup +714.6 ps at SS; clock slew 53.99 ps at TT.
 - 63,785 cells and 9,683.9 um2; router violations 0, opens 0, judged DRC

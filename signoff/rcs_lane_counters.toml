@@ -16,8 +16,7 @@ except = ["u_egress.tx_tag[0]$_SDFF_PN0_"]
 reason = "a functional ECO on the routed sell-only database: new cells go into free sites and existing cells may change flavor only; the register that synthesis shares for tx_valid and tx_tag[0] takes tx_valid's name, in the same cell and place, so that the RTL comparison pairs it (specification, Lane counter ECO)"
 
 # ECO SIZE
-# Bounds from the estimate in the specification (Lane counter ECO), made
-# before the first run on the routed database.
+# Bounds from the cost estimate in the specification (Lane counter ECO).
 [[goal]]
 figure = "cells_added"
 max = 100

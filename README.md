@@ -59,28 +59,18 @@ early model beside each corner's model for min analysis; the models lose the
 egress window's CRPR credit (14.1 ps at SS), which the integration notes
 list.
 
-In release 1.0 and the sell-only ECO, a lane reset clears the lane's Gray
-counts in the clock in which the lane's run flag falls, while the core goes on
-reading them, so a read of A_FRAMING, A_DROPPED, B_FRAMING or B_DROPPED in the
-first cycles of a lane reset can return a count that the lane never had. The
-lane-counter ECO clears the counts four rx clocks later and has the core read
-0 for them once it sees the lane in reset. RTL assertions hold every Gray
-crossing to one step between the samples that its reader uses, and on the RTL
-before the mend they fail in the `reset_alone` and `reset_min` runs.
-
 Run lc-2 applied the lane-counter ECO to the sell-only database of this build
 (run eco-7, which equals eco-4 byte for byte): 74 cells added, no existing
-cell moved or resized, 167 nets rerouted, router 0. The script also gives
-the register that synthesis shares for `tx_valid` and `tx_tag[0]` the name
-`u_egress.tx_valid`, in the same cell and place, since sign-off's RTL
-comparison found no partner for `tx_valid` on the lane-counter RTL otherwise
-(`runs/eco_lane_counters.rst`). Its sign-off ended in SIGNOFF PASS at
-`rcs_lane_counters` (29 passed): equivalence with the patched RTL, the RTL
-comparison, the bench on RTL and netlists (18 and 24 items), setup +1.806 ps
-and hold +1.759 ps at SS, hold +8.543 ps at FF, worst slew 308.6 ps against
-320, DRC and LVS. On its database the scan shift (9,651 flops, 11 chains),
-the clock tables (`core_clk` 244.5 to 302.2 ps, 57.8 ps of skew at SS), the
-four-state run and the views' read-back pass.
+cell moved or resized, 167 nets rerouted, router 0. The ECO also gives the
+register that drives `tx_valid` the name `u_egress.tx_valid`, in the same
+cell and place (specification, Lane counter ECO, Build). Its sign-off ended
+in SIGNOFF PASS at `rcs_lane_counters` (29 passed): equivalence with the
+patched RTL, the RTL comparison, the bench on RTL and netlists (18 and 24
+items), setup +1.806 ps and hold +1.759 ps at SS, hold +8.543 ps at FF,
+worst slew 308.6 ps against 320, DRC and LVS. On its database the scan shift
+(9,651 flops, 11 chains), the clock tables (`core_clk` 244.5 to 302.2 ps,
+57.8 ps of skew at SS), the four-state run and the views' read-back pass
+(`runs/eco_lane_counters.rst`).
 
 Release 1.1 is not released yet: its release run, one clean `make signoff`
 of the release commit, has not been made, so the target table below is
